@@ -2,7 +2,7 @@ Whanganui-RXEQ interface
 ========================
 
 This is what is seen at the ports of ``rxeq_lane`` and ``rxeq_top``. Timing budgets and the physical plan are in the
-specification and the integration notes.
+physical design description and the integration notes.
 
 Lane ports
 ----------
@@ -127,8 +127,9 @@ address name                  type  reset     content
 0x47    MARGIN_LAST_ERRORS    RO              errors of the last completed dwell, saturated
 ======= ===================== ===== ========= ==========================================================================
 
-A live value reads the integer part of its accumulator. A start command while a scan runs is ignored. A range whose last
-point is before its first visits the first point only.
+A live value reads the integer part of its accumulator. A start command while a scan runs is ignored. In each dimension
+a range whose last point is before its first visits the first point only. ``RCA_TARGET`` is unsigned. A write to a
+read-only register is answered with write done and changes nothing.
 
 Where requests meet
 -------------------

@@ -7,8 +7,9 @@ equalizer and sampling phase, and measures eye margins with the AFE's second sam
 eight lanes, the management interface, the configuration links to the lanes and eight eye-map engines, each with one 256 by
 128 SRAM. The kit is ASAP7.
 
-Ports, packet formats and registers are given in the interface description. This document gives the function that the
-reference model (``model/``) implements bit for bit, the clocking, the resets and the physical plan.
+Ports, packet formats and registers are given in the interface description, and the floorplan, budgets and clock tree in
+the physical design description. This document gives the function that the reference model (``model/``) implements bit for
+bit, the clocking and the resets.
 
 Rates and throughput
 --------------------
@@ -139,8 +140,11 @@ The pre-cursor tap is driven to cancel the correlation with the next symbol, the
 post-cursor tap the second. ``h1`` and ``level`` in the error are the values before edge n+8.
 
 Word n's errors are registered at edge n+8, its gradients at edge n+9, and its update is applied at edge n+10. Only valid
-words update. The phase of word n (start-up or decision-directed) is the phase before edge n+8. The start-up phase counts
-applied updates, and the phase changes to decision-directed at the edge that applies update number ``startup_len``.
+words update, and only when the state was start-up or tracking before each of the edges n+8, n+9 and n+10 and no preset load
+came between them. The adaptation clock can then be gated in the other states without leaving a stale update behind. The
+phase of word n (start-up or decision-directed) is the phase before edge n+8. The start-up phase counts applied updates,
+including those whose gradients are all zero and those lost to a write, and the phase changes to decision-directed at the
+edge that applies update number ``startup_len`` (a length of 0 counts as 1).
 
 Adaptation states:
 
@@ -182,7 +186,9 @@ a 16-bit phase:
 * edge n+9: ``integrator = saturate(integrator + ki*pd)`` and ``phase = (phase + kp*pd + (integrator >>> 4)) mod 65536``,
   with the integrator as it stood before the edge.
 
-``afe_interp_code`` is ``phase[15:9]``. A larger code moves the AFE's sampling instant later by 1/128 UI per step, and the
+The filter updates at every edge while ``tr_enable`` is 1 and the rate sequencer does not hold it, with ``pd`` = 0 for a
+word that is not valid, so the integrator term keeps turning the phase. A write to ``TR_PHASE`` wins over an update at the
+same edge and leaves the integrator as it is. ``afe_interp_code`` is ``phase[15:9]``. A larger code moves the AFE's sampling instant later by 1/128 UI per step, and the
 code wraps from 127 to 0. The AFE applies a new code to the samples that it delivers from the following cycle. Timing
 recovery runs on the ungated rx clock when ``tr_enable`` is 1, and holds its state otherwise.
 
@@ -277,10 +283,12 @@ cycles. In ``test_mode`` the reset flip-flops are bypassed and the reset ports d
 A reset pulse that ends before the next clock edge is still caught and gives a full reset.
 
 Each reset block has a catch flip-flop (cleared asynchronously by the reset pin, otherwise set at every edge), two
-synchronizer stages, a release counter and a registered logic reset. With E1 the first rising edge after the pin rises, the
-second stage releases the handshake registers at E3, the counter runs from E4 to E7, and the logic reset is released at E8.
-The word captured at E9 is word 0, the first valid word. When the pin falls between edges E0 and E1, the handshake
-registers are cleared at E3 and the logic at E4.
+synchronizer stages, a release counter and a registered logic reset. The handshake reset is the second stage's output or the
+logic reset, so it asserts one cycle before the logic reset and releases with it. With E1 the first rising edge after the
+pin rises, the second stage sets at E3, the counter runs from E4 to E7, and both resets are released at E8. The word
+captured at E9 is word 0, the first valid word, and E9 is the first edge at which a handshake register (``cfg_in_ready``,
+``mgmt_in_ready``) can be set. When the pin falls between edges E0 and E1, the handshake registers are cleared at E3 and
+the logic at E4.
 
 While the rx side is in reset, the clock select and the mode follow the synchronized ``rate_sel``. With ``rate_sel`` stable for
 16 cycles of ``rx_clk_b`` before ``rx_rst_n`` rises, the lane starts in that mode, with adaptation and timing recovery loaded
