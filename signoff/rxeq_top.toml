@@ -1,0 +1,35 @@
+include = "signoff/rxeq_top.limits.toml"
+design = "designs/rxeq_top.json"
+
+[files]
+synth = "build/flow/rxeq_top/1_synth.v"
+odb = "build/flow/rxeq_top/6_final.odb"
+gds = "build/flow/rxeq_top/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "rxeq_lane"
+lef = "build/flow/rxeq_lane/views/rxeq_lane.lef"
+gds = "build/flow/rxeq_lane/6_final.gds"
+lib = { slow = "build/flow/rxeq_lane/views/rxeq_lane_ss.lib", typical = "build/flow/rxeq_lane/views/rxeq_lane_tt.lib", fast = "build/flow/rxeq_lane/views/rxeq_lane_ff.lib" }
+
+[[mode]]
+name = "func_a"
+sdc = ["constraints/rxeq_top_func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/rxeq_top_func_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxeq_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by placement after synthesis"
