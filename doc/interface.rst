@@ -37,7 +37,8 @@ scan_in                      in    6     scan_clk     chain inputs
 scan_out                     out   6     scan_clk     chain outputs
 =========================== ===== ===== ============ ===================================================================
 
-The lane has one parameter, ``FFE_TAPS`` (3, or 2 without the post-cursor tap).
+The lane has one parameter, ``FFE_TAPS``. It is 2 (pre-cursor and main taps), the count chosen at the first synthesis.
+With 3 the lane adds the post-cursor tap.
 
 Every valid/ready link transfers a flit at a rising ``core_clk`` edge at which both valid and ready are high. A sender holds
 its flit and valid until the transfer.
@@ -82,7 +83,7 @@ All registers are 16 bits wide, in the rx domain. Unused bits read 0 and ignore 
 ======= ===================== ===== ========= ==========================================================================
 address name                  type  reset     content
 ======= ===================== ===== ========= ==========================================================================
-0x00    ID                    RO    0x0X01    bits 11:8 ``FFE_TAPS``, bits 7:0 0x01
+0x00    ID                    RO    0x0201    bits 11:8 ``FFE_TAPS``, bits 7:0 0x01
 0x01    CONTROL               RW    0x0005    0 ``adapt_enable``, 1 ``adapt_freeze``, 2 ``tr_enable``, 3 ``adapt_restart``
                                               (writing 1 restarts adaptation from the presets, reads 0)
 0x02    STATUS                RO              1:0 adaptation state (0 idle, 1 start-up, 2 tracking, 3 frozen),

@@ -21,21 +21,24 @@ PRESETS_A = [
     (0x15, 120),
 ]
 
-# presets near the values that lane_a_traffic settles at
+# presets near the values that lane_a_traffic settles at with the lane's two FFE taps
 CONVERGED_A = [
-    (0x10, -1 & 0x1F),
-    (0x11, -4 & 0x1F),
+    (0x10, -2 & 0x1F),
+    (0x11, 0),
     (0x12, 8),
-    (0x13, 25),
+    (0x13, 31),
     (0x14, 0),
-    (0x15, 91),
+    (0x15, 7),
 ]
+
+# the lane is built with two FFE taps, the count its first synthesis chose
+LANE_FFE_TAPS = 2
 
 CASES = [
     dict(name="lane_a_traffic", mode=0, words=3000, skew=0.0, noise=0.7, seed=1001, writes=[]),
     dict(name="lane_b_traffic", mode=1, words=2000, skew=0.0, noise=0.7, seed=1002, writes=[]),
     dict(name="lane_a_timing", mode=0, words=2000, skew=0.0, noise=0.7, seed=1003,
-         writes=CONVERGED_A[:5] + [(0x15, 117), (STARTUP_LEN, 1), (CONTROL, 0x000D)]),
+         writes=CONVERGED_A[:5] + [(0x15, 33), (STARTUP_LEN, 1), (CONTROL, 0x000D)]),
     dict(name="lane_a_presets", mode=0, words=2000, skew=0.0, noise=0.7, seed=1004,
          writes=PRESETS_A + [(STEP_FFE, 8), (STEP_DFE, 8), (STEP_LEVEL, 8), (STEP_DC, 8), (STARTUP_LEN, 64),
                              (CONTROL, 0x000D)]),
@@ -99,7 +102,7 @@ def write_case(directory, case, stimulus, expected):
 def main():
     parser = argparse.ArgumentParser(description="write the lane test cases")
     parser.add_argument("--output", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
-    parser.add_argument("--ffe-taps", type=int, default=3, choices=(2, 3))
+    parser.add_argument("--ffe-taps", type=int, default=LANE_FFE_TAPS, choices=(2, 3))
     parser.add_argument("--only", nargs="*", help="case names")
     arguments = parser.parse_args()
 

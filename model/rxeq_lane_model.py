@@ -184,7 +184,7 @@ class Output:
 
 
 class LaneModel:
-    def __init__(self, ffe_taps=3, mode=0):
+    def __init__(self, ffe_taps=2, mode=0):
         assert ffe_taps in (2, 3)
         self.ffe_taps = ffe_taps
         self.config = {address: reset for address, (reset, _) in CONFIG_REGISTERS.items()}

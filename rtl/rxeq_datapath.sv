@@ -1,5 +1,5 @@
 module rxeq_datapath #(
-  parameter int FFE_TAPS = 3
+  parameter int FFE_TAPS = 2
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -1,5 +1,5 @@
 module rxeq_ffe_column #(
-  parameter int FFE_TAPS = 3
+  parameter int FFE_TAPS = 2
 ) (
   input  logic              clk,
   input  logic signed [5:0] x_previous,

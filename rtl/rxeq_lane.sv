@@ -1,5 +1,5 @@
 module rxeq_lane #(
-  parameter int FFE_TAPS = 3
+  parameter int FFE_TAPS = 2
 ) (
   input  logic         rx_clk_a,
   input  logic         rx_clk_b,

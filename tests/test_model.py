@@ -169,7 +169,7 @@ def test_pipeline_matches_restatement(mode):
     steps = {"c_pre": 128, "c_post": 96, "h1": 160, "level": 64, "dc": 48}
     channel = Channel(mode, gen_cases.CURSORS, 1.5, 0.1, 400, seed=7)
     words = [channel.word(n, 0)[0] for n in range(400)]
-    lane = LaneModel(mode=mode)
+    lane = LaneModel(ffe_taps=3, mode=mode)
     for address, name in ((STEP_FFE, "c_pre"), (STEP_DFE, "h1"), (STEP_LEVEL, "level"), (STEP_DC, "dc")):
         lane.config[address] = steps[name]
     steps["c_post"] = steps["c_pre"]
@@ -181,11 +181,11 @@ def test_pipeline_matches_restatement(mode):
 
 # closed-loop timing recovery
 
-def settle(post_target, words=1500):
-    writes = gen_cases.CONVERGED_A[:5] + [(0x15, 117), (lane_model.STARTUP_LEN, 1), (TR_POST_TARGET, post_target),
+def settle(post_target, words=2500):
+    writes = gen_cases.CONVERGED_A[:5] + [(0x15, 33), (lane_model.STARTUP_LEN, 1), (TR_POST_TARGET, post_target),
                                           (CONTROL, 0x000D)]
     case = dict(name="settle", mode=0, words=words, skew=0.0, noise=0.7, seed=21, writes=writes)
-    lane, channel, _, expected = gen_cases.run_case(case, 3)
+    lane, channel, _, expected = gen_cases.run_case(case, gen_cases.LANE_FFE_TAPS)
     codes = np.array([entry >> 64 for entry in expected])
     errors = [gen_cases.symbol_errors(channel, i, gen_cases.decisions_of(entry)) for i, entry in enumerate(expected)]
     return lane, codes, errors
@@ -257,7 +257,7 @@ def test_eye_map_saturating_add():
 
 def test_top_lane_access():
     top = top_model.TopModel()
-    assert top.request(0x2300_0000) == [0x2300_0301]
+    assert top.request(0x2300_0000) == [0x2300_0201]
     assert top.request(0x1330_0011) == [0x1330_0000]
     assert top.request(0x2330_0000) == [0x2330_0011]
     assert top.request(0x2309_0000) == [0x2B09_0000]
@@ -268,7 +268,7 @@ def test_top_lane_access():
 
 @pytest.mark.parametrize("case", gen_cases.CASES, ids=[case["name"] for case in gen_cases.CASES])
 def test_vectors_reproduce(case):
-    _, _, stimulus, expected = gen_cases.run_case(case, 3)
+    _, _, stimulus, expected = gen_cases.run_case(case, gen_cases.LANE_FFE_TAPS)
     for suffix, entries, digits in ((".stim", stimulus, 56), (".exp", expected, 18)):
         with open(os.path.join(CASES_DIRECTORY, case["name"] + suffix)) as handle:
             lines = handle.read().splitlines()
