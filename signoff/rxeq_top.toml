@@ -16,6 +16,13 @@ lef = "build/flow/rxeq_lane/views/rxeq_lane.lef"
 gds = "build/flow/rxeq_lane/6_final.gds"
 lib = { slow = "build/flow/rxeq_lane/views/rxeq_lane_ss.lib", typical = "build/flow/rxeq_lane/views/rxeq_lane_tt.lib", fast = "build/flow/rxeq_lane/views/rxeq_lane_ff.lib" }
 
+# scan ports carry the tester's budget in the functional modes too, where they reach the lanes' chains
+[[timing.port]]
+name = "scan_*"
+modes = ["func_a", "func_b"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[mode]]
 name = "func_a"
 sdc = ["constraints/rxeq_top_func_a.sdc"]

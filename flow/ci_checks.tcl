@@ -1,0 +1,101 @@
+source flow/platform.tcl
+read_db $::env(LEVEL_DIR)/4_1_global_place.odb
+set block [ord::get_db_block]
+set failures {}
+
+# every SDC name matches an object
+set sdc constraints/$::env(DESIGN)_$::env(MODE).sdc
+tee -variable sdc_log [list read_sdc $sdc]
+foreach line [split $sdc_log "\n"] {
+  if {[regexp {(WARNING|ERROR) STA} $line]} { lappend failures "sdc: $line" }
+}
+
+# every endpoint constrained, one clock a register
+# OpenSTA counts three kinds of endpoint as unconstrained that are not: the forwarded clock's port, an endpoint that
+# only a set_max_delay bounds, and in shift a register fed only from registers behind a clock gate that scan_en holds
+# open, where OpenSTA passes no edge through the gate.
+proc gated_register {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} { return 1 }
+    if {![regexp {^(BUF|CKINV|INV)} $master]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+tee -variable setup_log [list check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
+  -generated_clocks]
+set listing ""
+foreach line [split $setup_log "\n"] {
+  if {[regexp {^Warning: There (are|is) \d+ unconstrained} $line]} {
+    set listing unconstrained
+  } elseif {[regexp {^Warning} $line]} {
+    set listing ""
+    lappend failures "check_setup: $line"
+  } elseif {$listing eq "unconstrained" && [regexp {^\s+(\S+)$} $line -> name]} {
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [llength [get_clocks -quiet $name]]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { lappend failures "unconstrained endpoint: $name"; continue }
+    set bounded 0
+    foreach end [find_timing_paths -to $pin -path_delay max] {
+      if {[$end is_path_delay]} { set bounded 1 }
+    }
+    if {$bounded} continue
+    set gated 1
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {[get_property $start direction] ne "input" || [get_ports -quiet [get_full_name $start]] ne "" ||
+          ![gated_register $start]} {
+        set gated 0
+      }
+    }
+    if {$::env(MODE) ne "shift" || !$gated} { lappend failures "unconstrained endpoint: $name" }
+  }
+}
+
+# supplies
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend failures "supply: [$inst getName]/[[$iterm getMTerm] getName] unconnected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch { check_power_grid -net $net -floorplanning } message]} { lappend failures "supply: $net $message" }
+}
+
+# macros: placed, fixed, on the grid, inside the core, apart
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend failures "macro: $name is not fixed" }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend failures "macro: $name is off the grid" }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] ||
+      [$box yMax] > [$core yMax]} {
+    lappend failures "macro: $name lies outside the core"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] &&
+        [$other_box yMin] < [$box yMax]} {
+      lappend failures "macro: $name overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+
+foreach failure $failures { puts "FAIL $failure" }
+puts "$::env(DESIGN) $::env(MODE): [llength $macros] macros, [llength $failures] failures"
+exit [expr {[llength $failures] ? 1 : 0}]

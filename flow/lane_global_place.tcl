@@ -1,0 +1,23 @@
+source flow/platform.tcl
+read_db $::env(LEVEL_DIR)/3_pdn.odb
+read_sdc constraints/rxeq_lane_func_a.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+# port buffers, after the synthesis buffers are gone
+remove_buffers
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_$vt
+
+# buffer_ports leaves the clock net alone, and a generated clock on a port of that net would clock every register too
+set block [ord::get_db_block]
+set forwarded [$block findBTerm rx_clk_out]
+set tree_net [$forwarded getNet]
+set port_net [odb::dbNet_create $block rx_clk_out_port]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt] rx_clk_out_buffer]
+$forwarded connect $port_net
+[$buffer findITerm A] connect $tree_net
+[$buffer findITerm Y] connect $port_net
+
+global_placement -timing_driven -routability_driven -density 0.62
+global_connect
+write_db $::env(LEVEL_DIR)/4_1_global_place.odb

@@ -1,0 +1,38 @@
+source flow/platform.tcl
+read_db $::env(LEVEL_DIR)/2_floorplan.odb
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# top grid: followpins, M7 over everything, M8 and M9 carrying the supply, pins on M9 at the bump pitch
+# pdngen's default M6 to M7 and M8 to M9 via arrays break the cut spacing rules, hence the cut pitches.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 50.0 -offset 10.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# lanes: their M6 straps meet the top's M7 straps
+define_pdn_grid -name lanes -macro -cells rxeq_lane -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: M5 and M6 straps over the macro take its M4 stripes up to the top's M7
+define_pdn_grid -name srams -macro -cells fakeram_256x128 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.6
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 4.8 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $::env(LEVEL_DIR)/3_pdn.odb

@@ -1,0 +1,33 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL of its time. Timing is func_a at SS with 5% derates and the
+specification's uncertainties, ideal clocks and placement parasitics. No run has reached the clock tree, so
+overflow (global routing) and DRC counts do not exist yet. Top figures rest on the lane's pre-tree views and the
+SRAM's typical-only Liberty and are estimates.
+
+=== ===== ============================== ================ ========= =========== ========= ======== ======= ===================
+run level what                           stage reached    WNS       TNS         hold      overflow DRC     area
+=== ===== ============================== ================ ========= =========== ========= ======== ======= ===================
+1   lane  first synthesis, 56,204 cells  placement        +87.8 ps  0           not read  not run  not run 6,668 um2
+2   lane  CI, synchronizers renamed      global placement not timed not timed   not timed not run  not run 6,724 um2 synthesis
+3   lane  CI and placement, 55,551 cells placement        +68.9 ps  0           +11.5 ps  not run  not run 6,623 um2
+4   lane  constraints, early check       global placement not timed not timed   not timed not run  not run
+5   top   first placement, free model    placement        -254.5 ps -2,032.3 ps -390.9 ps not run  not run 3,400 um2 cells
+6   top   joined timing model            placement        +31.7 ps  0           -390.9 ps not run  not run 3,400 um2 cells
+7   lane  floorplan check, damaged copy  floorplan        not timed not timed   not timed not run  not run
+8   top   constraints, early check       global placement not timed not timed   not timed not run  not run
+9   lane  FFE tap count, 3 and 2 taps    synthesis        not timed not timed   not timed not run  not run 5,914.5 um2 (2 taps)
+=== ===== ============================== ================ ========= =========== ========= ======== ======= ===================
+
+Records:
+
+* ``lane_placement.rst`` (runs 1 and 3): measured outline, placed timing by RTL unit, placement picture.
+* ``lane_ci_sdc_names.rst`` (run 2): the CI's constraint check after an RTL change, and its fix.
+* ``lane_constraints_early.rst`` (run 4): clock selection per mode and the early check.
+* ``top_placement.rst`` (runs 5, 6 and 8): top floorplan, power grid fix, timing model fix, early check.
+* ``check_floorplan_bad_input.rst`` (run 7): the floorplan check seen to fail.
+* ``lane_ffe_taps.rst`` (run 9): the tap count chosen at the first synthesis. Runs 1 to 8 are of the three-tap lane.
+
+The lane's hold figure and all of the top's are read with ideal clocks and say little before the tree. The top's
+hold figure comes from the pre-tree timing model and is not trusted (``top_placement.rst``).
