@@ -140,6 +140,7 @@ module rxeq_top (
   logic [7:0]        map_request_valid;
   logic [7:0]        map_request_ready;
   logic [7:0]        map_initialized;
+  logic [1:0]        group_initialized;
   logic              maps_initialized;
 
   logic [7:0]        report_valid;
@@ -192,7 +193,19 @@ module rxeq_top (
   );
 
   assign source_last[16] = 1'b1;
-  assign maps_initialized = &map_initialized;
+
+  // the maps stand at both ends of the die, so their start-up flags are joined in two registered steps, one beside
+  // each SRAM group and one beside the decoder
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_initialized <= 2'b00;
+      maps_initialized <= 1'b0;
+    end else begin
+      group_initialized[0] <= &map_initialized[3:0];
+      group_initialized[1] <= &map_initialized[7:4];
+      maps_initialized <= &group_initialized;
+    end
+  end
 
   // lanes
   rxeq_lane u_lane0 (
