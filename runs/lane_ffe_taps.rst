@@ -22,5 +22,11 @@ timing recovery settles near the pulse peak (code 7 to 17 on the cases' channel)
 cancels most of the first post-cursor, and the loop moves the sampling point about 0.29 UI early to bring the
 equalized post-cursor up to the default target of 8, which costs about a fifth of the eye height.
 
+Acquisition from any starting phase was tried in the model with the reset settings (lane_a_traffic's channel and
+noise, 3,000 words, channel skew from -0.5 to +0.5 UI in steps of 0.1 UI, two seeds each, a scratch script in the build
+folder). With two taps all 22 runs were error-free in their last half, the code settling where it cancels the skew
+(66 to 69 at -0.5 UI, 10 and 11 at 0, 125 and 126 at +0.1 UI). With three taps the same kind of sweep left errors in
+the last half of 6 of 22 runs, from starts at -0.4, -0.3 and +0.5 UI.
+
 Not run: placement and timing of the two-tap lane (the placed figures in lane_placement.rst are of the three-tap
 lane).
