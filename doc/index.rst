@@ -11,4 +11,5 @@ on ASAP7 at a 1.0 GHz lane clock.
    interface
    physical
    integration
+   verification
    design_review
