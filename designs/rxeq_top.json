@@ -181,7 +181,11 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mgmt",
+      "+test=eyemap",
+      "+test=resets",
+      "+test=select"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,6 +11,11 @@ function automatic logic [15:0] case_register(input int slot, input logic [7:0] 
   return value;
 endfunction
 
+// nonzero under every register's mask
+function automatic logic [15:0] distinct_value(input logic [7:0] address);
+  return 16'(int'(address) * 16'h2F1D + 16'h1357);
+endfunction
+
 // adaptation state that a case ends in
 function automatic int case_final_state(input int slot);
   logic [15:0] control;
@@ -92,6 +97,7 @@ task automatic run_margin();
   logic [15:0] point;
   logic [15:0] control;
   int          start;
+  int          tag;
 
   load_case(0, "lane_a_frozen");
   control = case_register(0, ADDRESS_CONTROL);
@@ -165,6 +171,21 @@ task automatic run_margin();
   margin_scan(30, 25, 9, 2, 12, 20, 1'b1);
   wait_reports();
   check_status(16'h00A3, 16'h00FF, "after the last scan");
+
+  // reports without a pause still leave room for responses
+  out_ready_percent = 100;
+  for (int p = 32; p < 48; p++)
+    for (int v = 0; v < 32; v++)
+      margin_pattern[p][v] = (p + v) % 4;
+  margin_scan(32, 47, 0, 31, 0, 1, 1'b1);
+  wait (scan_point >= 20);
+  for (int i = 0; i < 8; i++)
+    cfg_send(1'b0, ADDRESS_MARGIN_DWELL, 16'h0, EXPECT_READ, 16'd1, 16'hFFFF, tag);
+  cfg_idle();
+  if (!scan_busy)
+    fail("responses to requests sent at point 20 of 512 waited for the end of the scan");
+  wait_reports();
+  check_status(16'h00A3, 16'h00FF, "after the scan without pauses");
 endtask
 
 task automatic run_margin_reset();
@@ -207,8 +228,12 @@ task automatic run_margin_reset();
 endtask
 
 task automatic run_reset_rx();
-  int   first;
-  int   burst_errors;
+  int         first;
+  int         burst_errors;
+  logic [7:0] address;
+  int         accepted;
+  int         on_link;
+  logic [7:0] unwritten_addresses [0:7] = '{8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h30, 8'h31};
 
   load_case(0, "lane_a_traffic");
   if (case_writes[0] != 0)
@@ -264,6 +289,36 @@ task automatic run_reset_rx();
   wait_link_ready();
   cfg_expect(ADDRESS_MARGIN_STEP, 16'd8);
   wait_checked(600);
+
+  // responses held back, so that several requests wait in the core side when the rx reset comes
+  for (int round = 0; round < 4; round++) begin
+    out_ready_percent = 0;
+    first = next_tag;
+    for (int i = 0; i < 8; i++) begin
+      int tag;
+      address = unwritten_addresses[(i + 3 * round) % 8];
+      cfg_send(1'b0, address, 16'h0, EXPECT_READ, register_reset(address, ffe_taps), 16'hFFFF, tag);
+    end
+    do begin
+      accepted = outstanding.size();
+      wait_core_edges(40);
+    end while (outstanding.size() != accepted);
+    on_link = int'(cfg_out_valid);
+    if (accepted - on_link < 2 || done_tags != first)
+      fail($sformatf("%0d requests waited and %0d were answered with the responses held back", accepted - on_link,
+                     done_tags - first));
+    rx_reset_pulse(12_000 + 3_000 * round);
+    out_ready_percent = 100;
+    cfg_idle();
+    if (on_link == 1 && result_kind[first] != 2'd0)
+      fail("the response on the link when the rx reset came was not sent as it was");
+    for (int tag = first + on_link; tag < first + accepted; tag++)
+      if (result_kind[tag] != 2'd2)
+        fail($sformatf("request %0d of 8 waited in the core side during the rx reset, answered with kind %0d",
+                       tag - first, result_kind[tag]));
+    wait_checked(200);
+    wait_link_ready();
+  end
 endtask
 
 task automatic run_reset_core();
@@ -354,7 +409,28 @@ task automatic run_regs();
     cfg_send(1'b0, address, 16'h0, EXPECT_READ, 16'h0, 16'hFFFF, tag);
     cfg_send(1'b1, address, 16'hA5C3, EXPECT_WRITE, 16'h0, 16'h0, tag);
     cfg_send(1'b0, address, 16'h0, EXPECT_READ, 16'hA5C3 & register_mask(address, ffe_taps), 16'hFFFF, tag);
+    cfg_send(1'b0, address, 16'h0, EXPECT_READ, 16'hA5C3 & register_mask(address, ffe_taps), 16'hFFFF, tag);
     cfg_send(1'b1, address, register_reset(address, ffe_taps), EXPECT_WRITE, 16'h0, 16'h0, tag);
+  end
+  cfg_idle();
+
+  // a different value in every configuration register at once, each read twice
+  for (int a = 0; a < 256; a++) begin
+    address = 8'(a);
+    if (register_kind(address) == REGISTER_CONFIG)
+      cfg_send(1'b1, address, distinct_value(address), EXPECT_WRITE, 16'h0, 16'h0, tag);
+  end
+  for (int pass = 0; pass < 2; pass++)
+    for (int a = 0; a < 256; a++) begin
+      address = 8'(a);
+      if (register_kind(address) == REGISTER_CONFIG)
+        cfg_send(1'b0, address, 16'h0, EXPECT_READ, distinct_value(address) & register_mask(address, ffe_taps),
+                 16'hFFFF, tag);
+    end
+  for (int a = 0; a < 256; a++) begin
+    address = 8'(a);
+    if (register_kind(address) == REGISTER_CONFIG)
+      cfg_send(1'b1, address, register_reset(address, ffe_taps), EXPECT_WRITE, 16'h0, 16'h0, tag);
   end
   cfg_idle();
   for (int i = 0; i < 8; i++) begin
@@ -425,6 +501,34 @@ task automatic run_regs();
   cfg_expect(ADDRESS_TR_INTEGRATOR, 16'h0000);
   check_status(16'h0080, 16'h00FF, "idle after a restart");
   wait_checked(500);
+
+  // with h1 -30 and level 32 a zero sample repeats the previous decision, so symbols 8 to 15 of a word
+  // that starts with zeros take the select state, which the random symbols of the word before set
+  cfg_write(8'h10, 16'h0000);
+  cfg_write(8'h11, 16'h0000);
+  cfg_write(8'h12, 16'h0062);
+  cfg_write(8'h13, 16'h0020);
+  cfg_write(8'h14, 16'h0000);
+  cfg_write(8'h15, 16'h0017);
+  restart(16'h0000, make_segment(STREAM_JUNK, 0, NEVER, -1));
+  model_c_pre = 0;
+  model_c_post = 0;
+  model_h1 = -30;
+  model_level = 32;
+  model_dc = 0;
+  model_code = 7'h17;
+  model_sparse = 1'b1;
+  restart(16'h0003, make_segment(STREAM_MODEL, 0, NEVER, -1));
+  check_status(16'h0083, 16'h00FF, "frozen after a restart");
+  cfg_expect(ADDRESS_H1, 16'h0062);
+  cfg_expect(ADDRESS_LEVEL, 16'h0020);
+  wait_checked(400);
+  model_sparse = 1'b0;
+  for (int i = 0; i < 4; i++)
+    if (sparse_select_words[i] < 10)
+      fail($sformatf("only %0d words had symbols 8 to 15 at select state %0d", sparse_select_words[i], i));
+  $display("words with symbols 8 to 15 at select states 0 to 3: %0d %0d %0d %0d", sparse_select_words[0],
+           sparse_select_words[1], sparse_select_words[2], sparse_select_words[3]);
 
   // level in tracking settles where 3*level meets y = 124
   for (int i = 0; i < 6; i++)

@@ -339,6 +339,8 @@ module rxeq_lane_tb;
   int           model_dc = 0;
   logic         model_mode_b = 1'b0;
   bit           model_check_code = 1'b0;
+  bit           model_sparse = 1'b0;
+  int           sparse_select_words [0:3] = '{0, 0, 0, 0};
   logic [6:0]   model_code = 7'd0;
 
   // figures of the workload
@@ -579,6 +581,7 @@ module rxeq_lane_tb;
     logic [31:0]  margin;
     logic [63:0]  decisions;
     logic [70:0]  expected;
+    logic [1:0]   select_before;
     bit           known;
 
     capture = e + 1;
@@ -628,16 +631,19 @@ module rxeq_lane_tb;
         end
         STREAM_MODEL: begin
           if (u == 0) begin
-            model_now = random_line_word();
-            model_next = random_line_word();
+            model_now = model_word();
+            model_next = model_word();
             model_select = 2'd0;
             model_last = 6'd0;
           end else begin
             model_now = model_next;
-            model_next = random_line_word();
+            model_next = model_word();
           end
           samples = model_now;
+          select_before = model_select;
           decisions = model_decide();
+          if (model_sparse && decisions[31:16] == {8{select_before}})
+            sparse_select_words[select_before]++;
           known = 1'b1;
           margin = margin_sampler(capture, decisions);
         end
@@ -688,6 +694,21 @@ module rxeq_lane_tb;
       line_symbol_last = symbol;
     end
     return word;
+  endfunction
+
+  // zero samples followed by random ones from a random symbol on
+  function automatic logic [191:0] sparse_word();
+    logic [191:0] word;
+    int           first;
+    word = '0;
+    first = ($urandom_range(3) == 0) ? $urandom_range(31) : 16 + $urandom_range(16);
+    for (int k = first; k < 32; k++)
+      word[6 * k +: 6] = 6'($urandom_range(63));
+    return word;
+  endfunction
+
+  function automatic logic [191:0] model_word();
+    return model_sparse ? sparse_word() : random_line_word();
   endfunction
 
   // margining

@@ -83,6 +83,18 @@ task automatic run_mgmt();
     lane_expect_nb(lane_number, ADDRESS_MARGIN_SETTLE, 16'(8'h20 + lane_number), tag);
   end
 
+  // every bit of a 16-bit register at 1 and at 0 on every lane
+  for (int i = 0; i < 2; i++)
+    for (int lane_number = 0; lane_number < LANES; lane_number++) begin
+      word = {16'h0, 16'h5A3C ^ 16'(lane_number * 16'h1111)};
+      if (i == 1)
+        word = ~word;
+      lane_write_nb(lane_number, ADDRESS_MARGIN_DWELL, word[15:0], tag);
+      lane_expect_nb(lane_number, ADDRESS_MARGIN_DWELL, word[15:0], tag);
+    end
+  for (int lane_number = 0; lane_number < LANES; lane_number++)
+    lane_write_nb(lane_number, ADDRESS_MARGIN_DWELL, register_reset(ADDRESS_MARGIN_DWELL, ffe_taps), tag);
+
   // errors from a lane and from the decoder
   mgmt_send({OPCODE_READ, 1'b0, 3'd2, 8'h09, 16'h0}, {OPCODE_READ, 1'b1, 3'd2, 8'h09, 16'h0}, 32'hFFFF_FFFF, 1'b0, '0,
             tag);
@@ -245,18 +257,72 @@ task automatic run_eyemap();
   map_check(6, 8'd4);
   map_check(6, 8'd254);
   map_check(6, 8'd255);
+
+  // every lane margins, and every bit of one word of each map changes: 1057 words with 31 errors give
+  // 32767 in all eight counts, and one more error gives 32768
+  for (int n = 0; n < LANES; n++)
+    if (n != 3 && n != 6)
+      prepare_margining(n);
+  for (int i = 0; i < 2; i++) begin
+    for (int n = 0; n < LANES; n++)
+      for (int v = 0; v < 8; v++)
+        margin_errors_per_word[40 + n][v] = (i == 0) ? 31 : 1;
+    scan_all(40, 0, 7, (i == 0) ? 1057 : 1);
+    for (int n = 0; n < LANES; n++)
+      wait (!scan_busy[n]);
+    wait_core_edges(150);
+    for (int n = 0; n < LANES; n++) begin
+      if (model_map_word(n, 8'((40 + n) * 4)) != {8{(i == 0) ? 16'h7FFF : 16'h8000}})
+        fail($sformatf("bench: the scans on lane %0d did not give %0d in every count", n, (i == 0) ? 32767 : 32768));
+      map_check(n, 8'((40 + n) * 4));
+      map_check(n, 8'((40 + n) * 4 + 3));
+    end
+  end
+
+  // reports wait at the engines behind map reads whose responses are held back
+  for (int n = 0; n < LANES; n++)
+    for (int v = 0; v < 8; v++)
+      margin_errors_per_word[48 + n][v] = (n + 3 * v) % 33;
+  scan_all(48, 0, 7, 40);
+  for (int n = 0; n < LANES; n++)
+    wait (scan_point[n] >= 1);
+  scan_wait_edges = 2000;
+  out_ready_percent = 0;
+  for (int n = 0; n < LANES; n++) begin
+    map_read_nb(n, 8'((40 + n) * 4), 1'b1, tag);
+    map_read_nb(n, 8'((40 + n) * 4), 1'b1, tag);
+  end
+  wait_core_edges(80);
+  out_ready_percent = 100;
+  for (int n = 0; n < LANES; n++)
+    wait (!scan_busy[n]);
+  wait_core_edges(150);
+  mgmt_idle();
+  scan_wait_edges = 200;
+  for (int n = 0; n < LANES; n++)
+    map_check(n, 8'((48 + n) * 4));
 endtask
 
 task automatic run_resets();
-  int tag;
-  int first;
-  int transfers;
-  int lane_errors;
+  int         tag;
+  int         first;
+  int         transfers;
+  int         lane_errors;
+  logic [7:0] address;
+  logic [7:0] unwritten_addresses [0:7] = '{8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h30, 8'h31};
 
   load_case(0, "lane_a_traffic", 1'b0);
   power_on(1'b0, make_segment(STREAM_VECTORS, 0, 1600, -1));
   lane_write(2, ADDRESS_MARGIN_STEP, 16'h0023);
   lane_write(5, ADDRESS_MARGIN_STEP, 16'h0023);
+
+  // writes to registers that adaptation does not use leave every lane on its vectors
+  for (int n = 0; n < LANES; n++) begin
+    lane_write_nb(n, ADDRESS_MARGIN_SETTLE, 16'd12, tag);
+    lane_write_nb(n, 8'h1B, 16'h005D, tag);
+    lane_expect_nb(n, 8'h1B, 16'h005D, tag);
+  end
+  mgmt_idle();
 
   // lane 1 adapts, and its level stays at or below 32, so offsets up to 10 still expect ones
   for (int v = 0; v < 4; v++)
@@ -354,4 +420,76 @@ task automatic run_resets();
   map_check(1, 8'h80);
   for (int n = 0; n < LANES; n++)
     wait (current_checked[n] >= ((n == 5) ? 400 : 1600));
+
+  // on each lane but lane 5, error responses during an rx reset carry the addresses of their requests
+  for (int n = 0; n < LANES; n++) begin
+    if (n == 5)
+      continue;
+    reset_segment[n] = make_segment(STREAM_VECTORS, 0, 300, -1);
+    first = mgmt_next_tag;
+    for (int i = 0; i < 12; i++) begin
+      address = unwritten_addresses[(i + n) % 8];
+      lane_expect_nb(n, address, register_reset(address, ffe_taps), tag);
+    end
+    wait (mgmt_done[first + 1]);
+    lane_reset_pulse(n, 16_000);
+    mgmt_idle();
+    lane_errors = 0;
+    for (int i = 0; i < 12; i++)
+      if (mgmt_header[first + i][27])
+        lane_errors++;
+    if (lane_errors < 2)
+      fail($sformatf("lane %0d: %0d of 12 requests around its rx reset were answered with an error", n, lane_errors));
+  end
+
+  for (int n = 0; n < LANES; n++)
+    wait (current_checked[n] >= 300);
+endtask
+
+// with level 32 and h1 between -22 and -63 a run of zero samples repeats the previous decision, so symbols
+// 8 to 15 of a word that starts with zeros take the select state
+task automatic run_select();
+  int h1_magnitude [0:LANES-1] = '{44, 30, 25, 50, 36, 60, 23, 40};
+  int c_pre [0:LANES-1] = '{1, 2, 3, 0, 1, 2, 3, 1};
+  int c_post [0:LANES-1] = '{0, 1, 2, 1, 0, 3, 1, 2};
+  int tag;
+
+  power_on(1'b0, make_segment(STREAM_JUNK, 0, NEVER, -1));
+
+  // different presets on every lane, adaptation and timing recovery frozen
+  for (int n = 0; n < LANES; n++) begin
+    model_c_pre[n] = c_pre[n];
+    model_c_post[n] = (ffe_taps == 2) ? 0 : c_post[n];
+    model_h1[n] = -h1_magnitude[n];
+    model_level[n] = 32;
+    model_code[n] = 7'(16 + 9 * n);
+    lane_write_nb(n, 8'h10, 16'(c_pre[n]), tag);
+    lane_write_nb(n, 8'h11, 16'(c_post[n]), tag);
+    lane_write_nb(n, 8'h12, 16'(128 - h1_magnitude[n]), tag);
+    lane_write_nb(n, 8'h13, 16'd32, tag);
+    lane_write_nb(n, 8'h14, 16'd0, tag);
+    lane_write_nb(n, 8'h15, 16'(model_code[n]), tag);
+  end
+  mgmt_idle();
+  for (int n = 0; n < LANES; n++) begin
+    pending_segment[n] = make_segment(STREAM_MODEL, 0, 400, -1);
+    fall_deadline[n] = rx_edge[n] + 400;
+    expect_fall[n] = 1'b1;
+    lane_write_nb(n, ADDRESS_CONTROL, 16'h000B, tag);
+  end
+  for (int n = 0; n < LANES; n++)
+    wait (!expect_fall[n]);
+  for (int n = 0; n < LANES; n++) begin
+    lane_expect_nb(n, ADDRESS_STATUS, 16'h0083, tag);
+    lane_expect_nb(n, 8'h22, 16'(128 - h1_magnitude[n]), tag);
+  end
+  wait_lanes_checked(400);
+
+  for (int n = 0; n < LANES; n++) begin
+    for (int i = 0; i < 4; i++)
+      if (select_words[n][i] < 10)
+        fail($sformatf("lane %0d: only %0d words had symbols 8 to 15 at select state %0d", n, select_words[n][i], i));
+    $display("lane %0d: words with symbols 8 to 15 at select states 0 to 3: %0d %0d %0d %0d", n, select_words[n][0],
+             select_words[n][1], select_words[n][2], select_words[n][3]);
+  end
 endtask

@@ -17,6 +17,7 @@ module rxeq_top_tb;
 
   localparam int STREAM_JUNK = 0;
   localparam int STREAM_VECTORS = 1;
+  localparam int STREAM_MODEL = 2;
 
   localparam int TARGET_DECODER = 16;
 
@@ -320,10 +321,25 @@ module rxeq_top_tb;
   int          scan_command_edge [0:LANES-1];
   int          scan_errors [0:LANES-1];
   longint      report_time [0:LANES-1];
+  int          scan_wait_edges = 200;
   int          reports_made = 0;
 
   // eye-map contents as the reports leave the lanes
   logic [15:0] eye_map [0:LANES-1][0:2047];
+
+  // fixed-coefficient reference stream, by lane
+  logic [191:0] model_now [0:LANES-1];
+  logic [191:0] model_next [0:LANES-1];
+  logic [1:0]   model_select [0:LANES-1];
+  logic [5:0]   model_last [0:LANES-1];
+  int           model_c_pre [0:LANES-1];
+  int           model_c_post [0:LANES-1];
+  int           model_h1 [0:LANES-1];
+  int           model_level [0:LANES-1];
+  logic [6:0]   model_code [0:LANES-1];
+  logic [63:0]  word_decisions [0:LANES-1][0:63];
+  bit           word_known [0:LANES-1][0:63];
+  int           select_words [0:LANES-1][0:3];
 
   function automatic segment_t make_segment(input int kind, input int slot, input int words, input int figure);
     segment_t segment;
@@ -460,6 +476,15 @@ module rxeq_top_tb;
       if (code != expected[70:64])
         fail($sformatf("lane %0d: %s word %0d at edge %0d: afe_interp_code %0d, expected %0d", n,
                        case_name[segment.slot], w, e, code, expected[70:64]));
+    end else if (segment.kind == STREAM_MODEL && w < segment.words) begin
+      if (!word_known[n][(e - 7) & 63])
+        fail($sformatf("lane %0d: bench has no reference for the word at edge %0d", n, e));
+      else if (data != word_decisions[n][(e - 7) & 63])
+        fail($sformatf("lane %0d: reference stream word %0d at edge %0d: dec_data %h, reference %h", n, w, e, data,
+                       word_decisions[n][(e - 7) & 63]));
+      if (code != model_code[n])
+        fail($sformatf("lane %0d: reference stream word %0d at edge %0d: afe_interp_code %0d, expected %0d", n, w, e,
+                       code, model_code[n]));
     end
     if (is_current)
       current_checked[n] = w + 1;
@@ -472,8 +497,13 @@ module rxeq_top_tb;
     logic [191:0] samples;
     logic [31:0]  margin;
     logic [10:0]  codes;
+    logic [63:0]  decisions;
+    logic [1:0]   select_before;
+    bit           known;
 
     capture = e + 1;
+    decisions = '0;
+    known = 1'b0;
     samples = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     codes = codes_history[n][(capture - 2) & 15];
     margin = margin_base(int'(codes[4:0])) ^ error_mask(margin_errors_per_word[codes[10:5]][codes[4:0]], capture);
@@ -488,10 +518,45 @@ module rxeq_top_tb;
         margin = '0;
       end
     end
+    if (current_segment[n].origin >= 0 && capture >= current_segment[n].origin &&
+        current_segment[n].kind == STREAM_MODEL) begin
+      u = capture - current_segment[n].origin;
+      if (u == 0) begin
+        model_now[n] = sparse_word();
+        model_next[n] = sparse_word();
+        model_select[n] = 2'd0;
+        model_last[n] = 6'd0;
+      end else begin
+        model_now[n] = model_next[n];
+        model_next[n] = sparse_word();
+      end
+      samples = model_now[n];
+      select_before = model_select[n];
+      decisions = reference_decisions(model_now[n], model_next[n][5:0], model_last[n], model_select[n], 1'b0,
+                                      model_c_pre[n], model_c_post[n], model_h1[n], model_level[n], 0);
+      model_select[n] = decisions[63:62];
+      model_last[n] = model_now[n][191:186];
+      if (decisions[31:16] == {8{select_before}})
+        select_words[n][select_before]++;
+      known = 1'b1;
+    end
+    word_decisions[n][capture & 63] = decisions;
+    word_known[n][capture & 63] = known;
     word_margin[n][capture & 63] = margin;
     afe_sample[n] = samples;
     afe_margin[n] = margin;
   endtask
+
+  // zero samples followed by random ones from a random symbol on
+  function automatic logic [191:0] sparse_word();
+    logic [191:0] word;
+    int           first;
+    word = '0;
+    first = ($urandom_range(3) == 0) ? $urandom_range(31) : 16 + $urandom_range(16);
+    for (int k = first; k < 32; k++)
+      word[6 * k +: 6] = 6'($urandom_range(63));
+    return word;
+  endfunction
 
   // with level 32 and MARGIN_STEP 16 these offsets expect a fixed bit for every decision
   function automatic logic [31:0] margin_base(input int offset);
@@ -522,7 +587,7 @@ module rxeq_top_tb;
       if (codes != codes_last[n]) begin
         // the lane bench checks the schedule, and a point may wait while a report has not been taken
         if (scan_point[n] < 0 || (e > scan_start[n] + scan_settle[n] + scan_dwell[n] &&
-                                  e <= scan_start[n] + scan_settle[n] + scan_dwell[n] + 200)) begin
+                                  e <= scan_start[n] + scan_settle[n] + scan_dwell[n] + scan_wait_edges)) begin
           scan_point[n]++;
           if (codes != {scan_phase[n][scan_point[n]], scan_offset[n][scan_point[n]]})
             fail($sformatf("lane %0d: scan point %0d/%0d, expected %0d/%0d", n, codes[10:5], codes[4:0],
@@ -877,10 +942,8 @@ module rxeq_top_tb;
     rate_sel[n] = ~rate_sel[n];
   endtask
 
-  task automatic lane_scan(input int n, input int phase, input int offset_first, input int offset_last, input int dwell);
-    lane_write(n, ADDRESS_MARGIN_PHASE_RANGE, 16'(phase << 8 | phase));
-    lane_write(n, ADDRESS_MARGIN_OFFSET_RANGE, 16'(offset_last << 8 | offset_first));
-    lane_write(n, ADDRESS_MARGIN_DWELL, 16'(dwell));
+  task automatic lane_scan_nb(input int n, input int phase, input int offset_first, input int offset_last,
+                              input int dwell, output int tag);
     scan_points[n] = 0;
     for (int v = offset_first; v <= offset_last; v++) begin
       scan_phase[n][scan_points[n]] = 6'(phase);
@@ -892,8 +955,28 @@ module rxeq_top_tb;
     scan_point[n] = -1;
     scan_command_edge[n] = NEVER;
     scan_busy[n] = 1'b1;
-    lane_write(n, ADDRESS_MARGIN_CONTROL, 16'h0001);
+    lane_write_nb(n, ADDRESS_MARGIN_PHASE_RANGE, 16'(phase << 8 | phase), tag);
+    lane_write_nb(n, ADDRESS_MARGIN_OFFSET_RANGE, 16'(offset_last << 8 | offset_first), tag);
+    lane_write_nb(n, ADDRESS_MARGIN_DWELL, 16'(dwell), tag);
+    lane_write_nb(n, ADDRESS_MARGIN_CONTROL, 16'h0001, tag);
+  endtask
+
+  task automatic lane_scan(input int n, input int phase, input int offset_first, input int offset_last, input int dwell);
+    int tag;
+    lane_scan_nb(n, phase, offset_first, offset_last, dwell, tag);
+    mgmt_wait(tag);
     scan_command_edge[n] = rx_edge[n];
+  endtask
+
+  // scans on every lane at once, each on its own phase
+  task automatic scan_all(input int phase_base, input int offset_first, input int offset_last, input int dwell);
+    int tags [0:LANES-1];
+    for (int n = 0; n < LANES; n++)
+      lane_scan_nb(n, phase_base + n, offset_first, offset_last, dwell, tags[n]);
+    for (int n = 0; n < LANES; n++) begin
+      mgmt_wait(tags[n]);
+      scan_command_edge[n] = rx_edge[n];
+    end
   endtask
 
   // the last report reaches the engine some cycles after its dwell ends
@@ -968,8 +1051,13 @@ module rxeq_top_tb;
       report_time[n] = 0;
       for (int i = 0; i < 16; i++)
         codes_history[n][i] = '0;
-      for (int i = 0; i < 64; i++)
+      for (int i = 0; i < 64; i++) begin
         word_margin[n][i] = '0;
+        word_decisions[n][i] = '0;
+        word_known[n][i] = 1'b0;
+      end
+      for (int i = 0; i < 4; i++)
+        select_words[n][i] = 0;
       for (int i = 0; i < 2048; i++)
         eye_map[n][i] = 16'h0;
       for (int m = 0; m < 2; m++) begin
@@ -1024,6 +1112,7 @@ module rxeq_top_tb;
       "mgmt": run_mgmt();
       "eyemap": run_eyemap();
       "resets": run_resets();
+      "select": run_select();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
