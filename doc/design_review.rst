@@ -29,7 +29,7 @@ Review of the plan
        named as the macro's model in sign-off. The engine registers the read data only in the cycle after a read, and
        clears the whole map after reset before it accepts anything.
      - top testbench with repeated reports to one entry, a map read and a clear, against the reference model
-     - planned
+     - passes (top bench, eyemap)
    * - O2
      - A new margin code leaves at edge t, the AFE applies it at t+1, and its first compared bit reaches R8 at about
        t+9. A dwell counted from t+1 includes 8 cycles (256 bits) of the previous point, which moves every eye edge by
@@ -37,14 +37,14 @@ Review of the plan
      - medium
      - A settle time after each step (``MARGIN_SETTLE``, 12 cycles after reset) in the specification and the model.
      - lane testbench margining run with a 50% error point next to an error-free one
-     - planned
+     - passes (lane bench, margin)
    * - O3
      - The Mueller and Mueller detector needs y and the decision of adjacent symbols, but only every fourth symbol was
        tapped. Pairing symbol k-4 with k gives a mean of h(4) - h(-4), close to zero, so the loop has almost no gain.
      - medium
      - The pairs (4j, 4j+1), 16 symbols a word, are tapped on the ungated rx clock.
      - lane testbench timing-recovery run from a phase offset, ``afe_interp_code`` converging as in the model
-     - planned
+     - passes (lane bench, timing)
    * - L1
      - With both pointers of a depth-4 configuration FIFO at 6, ``rx_rst_n`` alone sets the read pointer to 0 and the
        rx side replays six stale flits. Requests in flight are lost without a response.
@@ -53,7 +53,7 @@ Review of the plan
        and unanswered request with an error response, in order, and answers a request that arrives during an rx reset
        the same way.
      - lane and top testbench runs with each reset alone in mid-traffic, and an access in the first cycle after it ends
-     - planned
+     - passes (lane bench, reset_rx and reset_core; top bench, resets)
    * - L2
      - The number of words run at rate A before the clock stops depends on the phase of the asynchronous ``rate_sel``.
        The lane and the model then differ by one sign-LMS step that never cancels, and the decisions never match the
@@ -63,14 +63,14 @@ Review of the plan
        and loads the new mode's presets and the start-up phase, so decisions match from the first valid word.
      - rate-switch run, A to B to A under live clocks, repeated with the ``rate_sel`` edge at several phases across an
        ``rx_clk_b`` period, checking the narrowest pulse (450 ps) and the match within 2,000 cycles
-     - planned
+     - passes on RTL (lane bench, rate_switch); with cell delays planned
    * - L3
      - With synchronous reset and the margining clock gate closed, an rx reset leaves the grid position, the counts,
        ``afe_margin_phase`` and ``afe_margin_offset`` at their old values.
      - medium
      - Each clock gate is forced open while its domain is in reset, and the logic reset lasts at least four cycles.
      - four-state reset run (Icarus), and a lane testbench run that resets in mid-scan
-     - planned
+     - passes (lane bench, margin_reset); four-state run planned
    * - L4
      - ``cfg_in_ready`` and ``mgmt_in_ready``, from flip-flops with synchronous reset, stay high until the next edge,
        while the input register takes its reset value on that edge. The word accepted on that edge is lost.
@@ -78,7 +78,7 @@ Review of the plan
      - The handshake registers are cleared one cycle before the logic behind them and are set again only after it
        leaves reset. The first fix, gating ready and valid with the synchronized reset, was replaced after S4.
      - testbench runs that assert each reset while valid and ready are high
-     - planned
+     - passes (lane bench, reset_rx and reset_core; top bench, resets)
    * - B1
      - At the top the lane is a Liberty model, so its insertion (about 315 ps), clock to output (66 ps) and a route
        across an SRAM band north of the lanes (about 100 ps) add to about 500 ps against the 420 ps left in mode A.
@@ -110,7 +110,7 @@ Review of the plan
      - Six chains a lane (about 720 flip-flops each), and 52 scan ports at the top (48 lane chains and four top
        chains).
      - scan shift simulation through every chain
-     - planned
+     - six chains of 792 to 802 flip-flops stitched; shift simulation planned
 
 Second reading
 --------------
@@ -132,7 +132,7 @@ Second reading
      - ``rx_clk_out``, the switched clock on a branch balanced to the decision registers, with its pin beside the
        decision pins.
      - flat timing of the top (for the phase), and the lane testbench's rate-switch run (for the clock change)
-     - planned
+     - rx_clk_out passes the rate-switch run; flat timing planned
    * - S2
      - The Mueller and Mueller detector works on y before the DFE correction. The mean of d(k-1)y(k) - d(k)y(k-1) is
        h1 times the symbol power, so at a correctly equalized point with h1 not zero the detector moves the phase away.
@@ -140,7 +140,7 @@ Second reading
      - The detector subtracts a configured post-cursor target (``TR_POST_TARGET``). The adapted h1 is not used, because
        the phase would then have no fixed point.
      - the reference model's closed-loop test, and the lane testbench's timing-recovery run
-     - planned
+     - passes (model closed-loop test; lane bench, timing)
    * - S3
      - The switch's own synchronizers stopped the rx clock a few edges after ``rate_sel`` changed, before the lane had
        an edge on which to clear ``dec_valid`` or freeze its updates.
@@ -148,7 +148,7 @@ Second reading
      - ``rate_sel`` is synchronized on the switched clock, and a sequencer clears ``dec_valid`` and freezes updates on
        one edge and changes a registered clock select on the next.
      - lane testbench rate-switch run
-     - planned
+     - passes (lane bench, rate_switch)
    * - S4
      - Reset assertion reached the ready and valid outputs and running logic between clock edges, because ready and
        valid were gated with a reset that asserts asynchronously.
@@ -156,11 +156,11 @@ Second reading
      - Each reset is caught asynchronously and its assertion is synchronized as well as its release. The handshake
        registers are cleared one cycle before the logic.
      - reset runs of the lane and top testbenches
-     - planned
+     - passes (lane bench, reset_rx and reset_core; top bench, resets)
    * - S5
      - A rate switch during a dwell added the invalid and other-rate words around the switch to the point's error
        count, so the eye map showed false errors.
      - medium
      - A rate switch aborts the scan without a report for the unfinished dwell and sets the aborted status.
      - lane testbench rate-switch run with a scan running
-     - planned
+     - passes (lane bench, rate_switch)
