@@ -1,0 +1,54 @@
+Clock tree check
+================
+
+``make check-clock-tree`` measures insertion and skew at SS with 5% derates on cells and wires, in each of func_a,
+func_b and shift. At the lane it follows the rx tree from the switch's AO222 output through buffers and clock gates
+to every flip-flop clock pin, and takes the latest clock arrival as the insertion from the clock's pin and the
+spread of the arrivals as the skew (limits 350 ps and 80 ps). The switch's own synchronizers are not on the tree. In
+shift the case value on ``scan_en`` is released for the measurement, because OpenSTA passes no edge through a clock
+gate whose SE is held at 1. At the top the same is done flat for ``core_clk`` from the top's test mux, through each
+lane's own mux, to every flip-flop and SRAM clock pin (limits 600 ps and 100 ps).
+
+Results
+-------
+
+The lane was not routed yet. The run read ``build/flow/rxeq_lane/5_cts.odb`` with parasitics estimated from
+placement, clock wires as M5:
+
+====== ========== ============== ========= ===================================== ======
+mode   clock      registers      insertion skew (late less early, with derates)  result
+====== ========== ============== ========= ===================================== ======
+func_a rx_clk_a   4,507          213.2 ps  28.7 ps (60.1 ps)                     pass
+func_b rx_clk_b   4,507          208.6 ps  28.7 ps (59.9 ps)                     pass
+shift  scan_clk   4,507          242.9 ps  28.7 ps (65.5 ps)                     pass
+====== ========== ============== ========= ===================================== ======
+
+``rx_clk_out`` reaches its pin 182.5 ps after ``rx_clk_a`` (func_a). The insertion counts from the clock's edge at
+the driving cell that the constraints put on the pin.
+
+The figures depend on the order of the session. This check reads the constraints before estimating parasitics, so
+that clock nets take the clock wire model. Read the other way round, as the flow's own clock report does, the same
+database gives 291.9 ps and 17.3 ps in func_a, because the clock nets are then estimated as signal wires. Only the
+routed lane with extracted parasitics settles the figure.
+
+Damaged input
+-------------
+
+``make check-clock-tree-fault`` runs ``tests/faults/clock_tree_skew.tcl``, which puts six BUFx2 cells between one
+leaf net of the tree and the clock pin of ``u_adaptation/acc_c_pre[0]`` in a copy of the database:
+
+.. code-block:: text
+
+   rx tree: 4507 registers, insertion 300.1 ps from rx_clk_a (limit 350), skew 115.6 ps (limit 80)
+   FAIL clock-tree rxeq_lane func_a: insertion 300.1 ps, skew 115.6 ps
+   FAIL clock-tree rxeq_lane func_b: insertion 295.5 ps, skew 115.6 ps
+   FAIL clock-tree rxeq_lane shift: insertion 329.8 ps, skew 115.6 ps
+
+Not run
+-------
+
+The top's flat ``core_clk`` check needs the final netlists and SPEF of both levels, which did not exist. To try the
+script, it was run on netlists written from both levels' ``5_cts.odb`` with no parasitics at all, so wires had no
+delay. It gave 475.7 ps of insertion and 138.3 ps of skew over 3,848 clock pins (123.7 ps over the flip-flops alone),
+with the eight SRAM clock pins earliest and the lane link registers latest. That run is not a result, but the spread
+is over the limit before any wire delay is counted.

@@ -1,0 +1,70 @@
+Rate switch check
+=================
+
+``make check-rate-switch`` simulates the lane's clock switch cells in Icarus with the delays of the laid-out lane.
+For each of SS and FF an OpenROAD session reads the lane database, checks that the switch's cells and internal nets
+are those of ``rtl/rxeq_clock_switch.sv``, and writes an SDF with OpenSTA. The switch's own cells keep the SDF's
+late delays at SS and early delays at FF, and the delays from the lane's ``rx_clk_a`` and ``rx_clk_b`` pins to each
+switch pin, through any buffers, are taken from the timing graph. The lane's rate synchronizer and sequencer (RTL)
+drive the select, clocked by the switch output delayed by the measured select delay, that is the tree, the clock
+select register and its wire.
+
+``rx_clk_b`` is ``rx_clk_a`` divided by two, 37 ps late. The bench switches A to B and back to A twenty times, with
+``rate_sel`` changing 0.013 ns to 1.913 ns after an ``rx_clk_b`` edge in steps of 0.1 ns. For every switch it checks
+the edge counts of the specification's Rate switch section: edges F+1 and F+2 come from the old clock, F+3 to F+8
+from the new one, and the mode changes at F+8. Over the whole run it measures the narrowest high and low pulse at the
+AO222 output (limit 450 ps), and whether an enable ever changes while its clock is high at the AO222.
+
+Whether the decisions match the reference model again within 2,000 cycles is not part of this check. The lane
+bench's ``rate_switch`` run covers it on the RTL.
+
+Results
+-------
+
+The lane had a clock tree but was not routed, so the run read ``build/flow/rxeq_lane/5_cts.odb`` with parasitics
+estimated from placement (``LANE_CHECK_DB`` and an empty ``LANE_CHECK_SPEF``).
+
+================================================= ================ ================
+figure                                            SS               FF
+================================================= ================ ================
+select delay after the switch output              236.6 ps         113.2 ps
+``rx_clk_a`` pin to the side A synchronizers      286.2 / 320.5 ps 150.9 / 154.2 ps
+(rise / fall)
+``rx_clk_b`` pin to the side B synchronizers      2.5 / 2.3 ps     1.0 / 1.0 ps
+switches with the specified edge sequence         40 of 40         40 of 40
+narrowest high pulse                              516 ps           508 ps
+narrowest low pulse                               484 ps           492 ps
+enable A change after ``rx_clk_a`` fell, least    404 ps           197 ps
+enable A change before ``rx_clk_a`` rose, least   90 ps            302 ps
+enable B change after fall, before rise, least    90 ps, 904 ps    46 ps, 953 ps
+================================================= ================ ================
+
+Both corners pass. The tree builder put the two side A synchronizers behind about 300 ps of buffers
+(``clknet_*_rx_clk_a_regs``) while side B's take ``rx_clk_b`` straight from the pin. Side A's enable therefore
+changes only 90 ps before the next rising edge of ``rx_clk_a`` at SS, against half a period of room. A slower tree
+or extracted wires could take that margin, and the check would then fail on a short pulse or on the edge sequence.
+
+Damaged input
+-------------
+
+``make check-rate-switch-fault`` applies ``tests/faults/rate_switch_one_stage.patch`` to a copy of the switch: side A
+keeps one synchronizer stage, with an OR2 in place of its NOR2 so that the polarity holds. The switches to mode B
+then hand over one edge early at both corners, and the switches back to A still pass:
+
+.. code-block:: text
+
+   note: u_request_a is "NOR2x1_ASAP7_75t_L" in the database and OR2x2_ASAP7_75t_L in .../rxeq_clock_switch.sv
+   SS: FAIL rate-switch: to mode B, rate_sel at 0.013 ns: edges F+1 to F+8 from rx_clk_a rx_clk_b rx_clk_b
+       rx_clk_b rx_clk_b rx_clk_b rx_clk_b rx_clk_b, mode at F+8
+   SS: FAIL rate-switch: 20 failures
+   FF: FAIL rate-switch: 20 failures
+
+The OR2 is simulated with the NOR2's delays from the database.
+
+Not covered
+-----------
+
+The delays are OpenSTA's without the 5% derates. The select path is one lumped delay, so the bench does not see
+the spread of the tree across the sequencer's own registers. Metastability is not modelled: a synchronizer that
+samples a changing input takes the new value. The switch in shift (``test_mode`` 1) is not exercised. The run has not
+yet been repeated on the routed lane with extracted parasitics.

@@ -1,0 +1,61 @@
+#!/bin/bash
+# usage: check_rate_switch.sh DB [SWITCH_SOURCE], with SPEF_SS and SPEF_FF naming extracted parasitics if the lane
+# is routed. SWITCH_SOURCE replaces rtl/rxeq_clock_switch.sv (a damaged copy).
+set -o pipefail
+database=$1
+switch_source=${2:-rtl/rxeq_clock_switch.sv}
+work=${CHECK_WORK:-build/checks/rate_switch}
+
+fail() {
+  echo "FAIL rate-switch: $*"
+  exit 1
+}
+
+[ -n "$database" ] || fail "no database given"
+for file in "$database" "$switch_source" rtl/rxeq_sync.sv rtl/rxeq_rate_sequencer.sv tests/checks/rate_switch_tb.sv; do
+  [ -f "$file" ] || fail "$file missing"
+done
+for tool in openroad iverilog vvp python3; do
+  command -v $tool > /dev/null || fail "$tool not found"
+done
+rm -rf $work
+mkdir -p $work
+scripts/kit_cell_models.sh $work/asap7_cells.v > $work/cells.log || fail "kit cell models: $(tail -1 $work/cells.log)"
+iverilog -g2012 -gspecify -ginterconnect -o $work/sim.vvp -s rate_switch_tb "$switch_source" rtl/rxeq_sync.sv \
+  rtl/rxeq_rate_sequencer.sv $work/asap7_cells.v tests/checks/rate_switch_tb.sv > $work/compile.log 2>&1 ||
+  { grep -v "sorry: ifnone\|Timing checks are not supported" $work/compile.log | head -20; fail "compilation failed"; }
+
+status=0
+for corner in SS FF; do
+  out=$work/$corner
+  mkdir -p $out
+  spef_name=SPEF_$corner
+  kind=$([ $corner = FF ] && echo min || echo max)
+
+  DB=$database OUT=$out SPEF=${!spef_name} TIMING_CORNER=$corner ASAP7_USE_VT="LVT RVT SLVT" NUM_CORES=${NUM_CORES:-4} \
+    openroad -no_init -exit -threads ${NUM_CORES:-4} scripts/rate_switch_timing.tcl > $out/timing.log 2>&1
+  code=$?
+  grep "^switch\|^rx_clk\|FAIL" $out/timing.log
+  if [ $code -ne 0 ] || [ ! -s $out/lane.sdf ] || [ ! -s $out/timing.txt ]; then
+    grep -q "^FAIL" $out/timing.log || echo "FAIL rate-switch $corner: openroad ended with code $code, $out/timing.log"
+    status=1
+    continue
+  fi
+  python3 scripts/switch_sdf.py $out/lane.sdf $out/timing.txt "$switch_source" $out/switch.sdf $kind || { status=1; continue; }
+  select_delay=$(awk '/^select_delay_ps/ {printf "%d", $2 + 0.5}' $out/timing.txt)
+
+  timeout 600 vvp -n $work/sim.vvp +sdf=$out/switch.sdf +select_delay_ps=$select_delay > $out/sim.log 2>&1
+  code=$?
+  grep "^FAIL\|^PASS\|^narrowest\|^enable changes\|^note" $out/sim.log | sed "s/^/$corner: /"
+  if [ $code -ne 0 ]; then
+    echo "FAIL rate-switch $corner: simulation ended with code $code"
+    status=1
+  elif grep -qi "sdf.*\(error\|warning\)" $out/sim.log; then
+    echo "FAIL rate-switch $corner: the delays were not all annotated"
+    status=1
+  elif ! grep -q "^PASS rate-switch" $out/sim.log; then
+    grep -q "^FAIL rate-switch" $out/sim.log || echo "FAIL rate-switch $corner: no verdict in $out/sim.log"
+    status=1
+  fi
+done
+exit $status
