@@ -25,10 +25,11 @@ OPENROAD = mkdir -p $(1) && $(4) LEVEL_DIR=$(1) openroad -no_init -exit -threads
 LANE_RTL ?= $(shell jq -r '.files[]' designs/rxeq_lane.json)
 TOP_RTL ?= $(shell jq -r '.files[]' designs/rxeq_top.json)
 
-.PHONY: lane lane-synth lane-floorplan lane-pdn lane-global-place lane-place lane-timing lane-ci \
+.PHONY: lane lane-synth lane-floorplan lane-scan-replace lane-pdn lane-global-place lane-scan-stitch lane-place \
+	lane-cts lane-repair lane-global-route lane-route lane-final lane-clocks lane-timing lane-ci \
 	lane-check-floorplan lane-picture lane-abstract
 
-lane: $(LANE)/4_place.odb
+lane: $(LANE)/6_final.gds $(LANE_VIEWS)
 
 # lane synthesis
 $(LANE)/1_synth.v: $(LANE_RTL) flow/rxeq_lane.mk
@@ -46,26 +47,100 @@ lane-synth:
 $(LANE)/2_floorplan.odb: $(LANE)/1_synth.v flow/lane_floorplan.tcl flow/platform.tcl
 	$(MAKE) lane-floorplan
 
-$(LANE)/3_pdn.odb: $(LANE)/2_floorplan.odb flow/lane_pdn.tcl
+$(LANE)/2_1_scan_replace.odb: $(LANE)/2_floorplan.odb flow/lane_scan_replace.tcl
+	$(MAKE) lane-scan-replace
+
+$(LANE)/3_pdn.odb: $(LANE)/2_1_scan_replace.odb flow/lane_pdn.tcl
 	$(MAKE) lane-pdn
 
 $(LANE)/4_1_global_place.odb: $(LANE)/3_pdn.odb flow/lane_global_place.tcl constraints/rxeq_lane_func_a.sdc
 	$(MAKE) lane-global-place
 
-$(LANE)/4_place.odb: $(LANE)/4_1_global_place.odb flow/lane_place.tcl
+$(LANE)/4_2_scan_stitch.odb: $(LANE)/4_1_global_place.odb flow/lane_scan_stitch.tcl
+	$(MAKE) lane-scan-stitch
+
+$(LANE)/4_place.odb: $(LANE)/4_2_scan_stitch.odb flow/lane_place.tcl
 	$(MAKE) lane-place
 
 lane-floorplan: $(LANE)/1_synth.v
 	$(call OPENROAD,$(LANE),flow/lane_floorplan.tcl,2_floorplan)
 
-lane-pdn: $(LANE)/2_floorplan.odb
+lane-scan-replace: $(LANE)/2_floorplan.odb
+	$(call OPENROAD,$(LANE),flow/lane_scan_replace.tcl,2_1_scan_replace)
+
+lane-pdn: $(LANE)/2_1_scan_replace.odb
 	$(call OPENROAD,$(LANE),flow/lane_pdn.tcl,3_pdn)
 
 lane-global-place: $(LANE)/3_pdn.odb
 	$(call OPENROAD,$(LANE),flow/lane_global_place.tcl,4_1_global_place)
 
-lane-place: $(LANE)/4_1_global_place.odb
+# scan chains by place, with the chain list for the shift simulation
+lane-scan-stitch: $(LANE)/4_1_global_place.odb
+	$(call OPENROAD,$(LANE),flow/lane_scan_stitch.tcl,4_2_scan_stitch)
+
+lane-place: $(LANE)/4_2_scan_stitch.odb
 	$(call OPENROAD,$(LANE),flow/lane_place.tcl,4_place)
+
+# clock trees and timing repair against them
+$(LANE)/5_1_cts.odb: $(LANE)/4_place.odb flow/lane_cts.tcl flow/lane_corners.tcl constraints/rxeq_lane_func_a.sdc
+	$(MAKE) lane-cts
+
+# then shift and func_b, one mode a session, and func_a again for what those repairs moved
+$(LANE)/5_cts.odb: $(LANE)/5_1_cts.odb flow/lane_repair.tcl $(foreach mode,$(MODES),constraints/rxeq_lane_$(mode).sdc)
+	$(MAKE) lane-repair
+
+lane-cts: $(LANE)/4_place.odb
+	$(call OPENROAD,$(LANE),flow/lane_cts.tcl,5_1_cts)
+
+lane-repair: $(LANE)/5_1_cts.odb
+	$(call OPENROAD,$(LANE),flow/lane_repair.tcl,5_2_repair_shift,MODE=shift SOURCE=5_1_cts RESULT=5_2_repair_shift)
+	$(call OPENROAD,$(LANE),flow/lane_repair.tcl,5_3_repair_func_b,MODE=func_b SOURCE=5_2_repair_shift \
+		RESULT=5_3_repair_func_b)
+	$(call OPENROAD,$(LANE),flow/lane_repair.tcl,5_cts,MODE=func_a SOURCE=5_3_repair_func_b RESULT=5_cts)
+
+# global route with repair, detailed route, fill and the final database, netlist, DEF and SPEF
+$(LANE)/6_1_global_route.odb: $(LANE)/5_cts.odb flow/lane_global_route.tcl
+	$(MAKE) lane-global-route
+
+$(LANE)/6_2_route.odb: $(LANE)/6_1_global_route.odb flow/lane_route.tcl
+	$(MAKE) lane-route
+
+$(LANE)/6_final.odb: $(LANE)/6_2_route.odb flow/lane_final.tcl
+	$(MAKE) lane-final
+
+lane-global-route: $(LANE)/5_cts.odb
+	$(call OPENROAD,$(LANE),flow/lane_global_route.tcl,6_1_global_route)
+
+lane-route: $(LANE)/6_1_global_route.odb
+	$(call OPENROAD,$(LANE),flow/lane_route.tcl,6_2_route)
+
+lane-final: $(LANE)/6_2_route.odb
+	$(call OPENROAD,$(LANE),flow/lane_final.tcl,6_final)
+
+# GDS by KLayout from the final DEF, with the LEF paths of its technology file counted from the DEF's folder
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+
+$(LANE)/6_final.gds: $(LANE)/6_final.odb flow/lane_gds_vias.py
+	$$PYTHON_EXE $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(LANE)/klayout.lyt --reference-dir $(LANE) \
+		--lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+	klayout -zz -rd design_name=rxeq_lane -rd in_def=$(LANE)/6_final.def \
+		-rd in_files="$(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(LANE)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+		2>&1 | tee $(LANE)/6_final_gds.log; test $${PIPESTATUS[0]} -eq 0
+	$$PYTHON_EXE flow/lane_gds_vias.py $@ rxeq_lane | tee -a $(LANE)/6_final_gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# clock insertion and skew in each mode at one corner, from a stage's database
+CLOCKS_STAGE ?= 5_cts
+CLOCKS_PARASITICS ?= placement
+CLOCKS_CORNER ?= SS
+
+lane-clocks:
+	for mode in $(MODES); do \
+		$(call OPENROAD,$(LANE),flow/lane_clocks.tcl,clocks_$(CLOCKS_STAGE)_$${mode}_$(CLOCKS_CORNER), \
+			DB=$(LANE)/$(CLOCKS_STAGE).odb MODE=$$mode PARASITICS=$(CLOCKS_PARASITICS) \
+			TIMING_CORNER=$(CLOCKS_CORNER)) || exit 1; \
+	done
 
 lane-timing: $(LANE)/4_place.odb
 	$(call OPENROAD,$(LANE),flow/timing.tcl,5_timing,DESIGN=rxeq_lane)
@@ -93,24 +168,24 @@ lane-picture: $(LANE)/4_place.odb
 		UNITS="$(LANE_UNITS)")
 	$$PYTHON_EXE flow/picture.py $(LANE)/4_place.boxes $(LANE)/4_place.png
 
-# lane abstract from the placed lane: LEF once, Liberty in one session a corner
+# lane abstract from the routed lane: LEF once, Liberty in one session a corner
 LANE_VIEWS := $(LANE)/views/rxeq_lane.lef $(foreach corner,ss tt ff,$(LANE)/views/rxeq_lane_$(corner).lib)
 
-$(LANE_VIEWS) &: $(LANE)/4_place.odb flow/lane_abstract.tcl
+$(LANE_VIEWS) &: $(LANE)/6_final.odb flow/lane_abstract.tcl flow/merge_model.py
 	$(MAKE) lane-abstract
 
-lane-abstract: $(LANE)/4_place.odb
+lane-abstract: $(LANE)/6_final.odb
 	for corner in SS TT FF; do \
-		$(call OPENROAD,$(LANE),flow/lane_abstract.tcl,abstract_$$corner,ABSTRACT_SOURCE=4_place \
+		$(call OPENROAD,$(LANE),flow/lane_abstract.tcl,abstract_$$corner,ABSTRACT_SOURCE=6_final \
 			TIMING_CORNER=$$corner) || exit 1; \
 	done
 
 # top synthesis, with the lane and the SRAM as macros
 # the lane's own RTL stays out, or its parameter would be passed to the Liberty cell that stands in for it.
 .PHONY: top top-synth top-floorplan top-pdn top-global-place top-place top-timing top-picture \
-	top-check-floorplan
+	top-check-floorplan top-cts top-global-route top-route top-final top-gds
 
-top: $(TOP)/4_place.odb
+top: $(TOP)/6_final.gds
 
 $(TOP)/1_synth.v: $(TOP_RTL) flow/rxeq_top.mk $(LANE_VIEWS)
 	$(MAKE) top-synth
@@ -126,10 +201,11 @@ top-synth: $(LANE_VIEWS)
 # top floorplan, power grid and placement, each from the previous stage's database
 SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
-TOP_MACROS = MACRO_LEF="$(LANE)/views/rxeq_lane.lef $(SRAM_LEF)" \
-	MACRO_LIB_SS="$(LANE)/views/rxeq_lane_ss.lib $(SRAM_LIB)" \
-	MACRO_LIB_TT="$(LANE)/views/rxeq_lane_tt.lib $(SRAM_LIB)" \
-	MACRO_LIB_FF="$(LANE)/views/rxeq_lane_ff.lib $(SRAM_LIB)"
+TOP_LANE_VIEWS ?= $(LANE)/views
+TOP_MACROS = MACRO_LEF="$(TOP_LANE_VIEWS)/rxeq_lane.lef $(SRAM_LEF)" \
+	MACRO_LIB_SS="$(TOP_LANE_VIEWS)/rxeq_lane_ss.lib $(SRAM_LIB)" \
+	MACRO_LIB_TT="$(TOP_LANE_VIEWS)/rxeq_lane_tt.lib $(SRAM_LIB)" \
+	MACRO_LIB_FF="$(TOP_LANE_VIEWS)/rxeq_lane_ff.lib $(SRAM_LIB)"
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v flow/top_floorplan.tcl flow/platform.tcl
 	$(MAKE) top-floorplan
@@ -155,6 +231,51 @@ top-global-place: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_1_global_place.odb
 	$(call OPENROAD,$(TOP),flow/top_place.tcl,4_place,$(TOP_MACROS))
 
+# top clock tree, global and detailed routing, fill and final views, each from the previous stage's database
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb flow/top_cts.tcl flow/top_corners.tcl
+	$(MAKE) top-cts
+
+$(TOP)/6_1_global_route.odb: $(TOP)/5_cts.odb flow/top_global_route.tcl
+	$(MAKE) top-global-route
+
+$(TOP)/6_2_route.odb: $(TOP)/6_1_global_route.odb flow/top_route.tcl
+	$(MAKE) top-route
+
+$(TOP)/6_final.odb: $(TOP)/6_2_route.odb flow/top_final.tcl
+	$(MAKE) top-final
+
+top-cts: $(TOP)/4_place.odb
+	$(call OPENROAD,$(TOP),flow/top_cts.tcl,5_cts,$(TOP_MACROS))
+
+top-global-route: $(TOP)/5_cts.odb
+	$(call OPENROAD,$(TOP),flow/top_global_route.tcl,6_1_global_route,$(TOP_MACROS))
+
+top-route: $(TOP)/6_1_global_route.odb
+	$(call OPENROAD,$(TOP),flow/top_route.tcl,6_2_route,$(TOP_MACROS))
+
+top-final: $(TOP)/6_2_route.odb
+	$(call OPENROAD,$(TOP),flow/top_final.tcl,6_final,$(TOP_MACROS))
+
+# GDS: the top's DEF with the kit's cells and the routed lane streamed in by the kit's merge script. The SRAM's
+# layout is not in the kit, so its cell stays empty.
+TOP_LANE_GDS ?= $(LANE)/6_final.gds
+TOP_GDS_EMPTY ?= fakeram_256x128
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_TAGS = $(patsubst %VT,%,$(ASAP7_USE_VT))
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP_LANE_GDS)
+	$(MAKE) top-gds
+
+top-gds: $(TOP)/6_final.odb
+	$$PYTHON_EXE $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+		--output $(TOP)/klayout.lyt --reference-dir $(TOP) --lef-files $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach tag,$(CELL_TAGS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+		$(TOP_LANE_VIEWS)/rxeq_lane.lef $(SRAM_LEF)
+	GDS_ALLOW_EMPTY="$(TOP_GDS_EMPTY)" klayout -zz -rd design_name=rxeq_top -rd in_def=$(TOP)/6_final.def \
+		-rd in_files="$(foreach tag,$(CELL_TAGS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(TOP_LANE_GDS)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$(TOP)/6_final.gds \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/6_gds.log; test $${PIPESTATUS[0]} -eq 0
+
 top-timing: $(TOP)/4_place.odb
 	$(call OPENROAD,$(TOP),flow/timing.tcl,5_timing,DESIGN=rxeq_top $(TOP_MACROS))
 
@@ -167,3 +288,6 @@ top-picture: $(TOP)/4_place.odb
 top-check-floorplan: $(TOP)/4_place.odb
 	$(call OPENROAD,$(TOP),scripts/check_floorplan.tcl,check_floorplan,LEVEL=rxeq_top STAGE=placed \
 		DB=$(TOP)/4_place.odb)
+
+include mk/checks.mk
+include mk/ci.mk

@@ -79,6 +79,12 @@ set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 3500 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
+# the scan flip-flops' SI checks hold in every mode, but nothing shifts while scan_en is 0, and the tester's 3500 ps
+# has no capturing edge in this mode's clocks. bound scan_in's paths to half a scan_clk period instead, drop setup at
+# scan_out, and keep the hold checks of both.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 # asynchronous inputs
 # rate_sel feeds one two-flop synchronizer on the switched clock. bound its wire to a quarter rx_clk_a period and
 # drop hold, which a synchronizer makes meaningless.

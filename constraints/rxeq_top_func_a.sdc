@@ -92,3 +92,9 @@ set_input_delay {*}$scan_outside -max 3000 [get_ports scan_in*]
 set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+
+# the lanes' scan flip-flops keep their SI checks in every mode, but nothing shifts while scan_en is 0, and the
+# tester's 3000 ps has no capturing edge in this mode's clocks. bound scan_in's paths to half a scan_clk period
+# instead, drop setup at scan_out, and keep the hold checks of both.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

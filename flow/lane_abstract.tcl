@@ -3,7 +3,7 @@ read_db $::env(LEVEL_DIR)/$::env(ABSTRACT_SOURCE).odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# timing model, one corner a session
+# timing model, one corner a session, with the built trees and the extracted wires
 # a model has no modes, so it is written twice and joined: functional (test_mode 0, both rx clocks and core_clk
 # through the muxes) and shift (test_mode 1, scan_clk), whose scan_clk arcs are added to the first. left free, the
 # reset pins' test bypass would appear as a setup arc against the functional clocks. no driving cell is set on the
@@ -12,8 +12,8 @@ create_clock -name rx_clk_a -period 1000 [get_ports rx_clk_a]
 create_clock -name rx_clk_b -period 2000 [get_ports rx_clk_b]
 create_clock -name core_clk -period 2000 [get_ports core_clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(LEVEL_DIR)/$::env(ABSTRACT_SOURCE).spef
 file mkdir $::env(LEVEL_DIR)/views
 set model $::env(LEVEL_DIR)/views/rxeq_lane_[string tolower $corner]
 set_case_analysis 0 [get_ports test_mode]

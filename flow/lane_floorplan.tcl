@@ -8,13 +8,14 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# cell area with every rising-edge flip-flop counted as its scan twin
+# cell area with every rising-edge flip-flop counted as its scan twin, the reset synchronizers' stages aside
 set cell_area 0.0
 set scan_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^u_(rx|core)_reset/stage[12]} [$inst getName]]} continue
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
     set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
     set scan_area [expr {$scan_area + [$twin getWidth] * [$twin getHeight] / double($dbu * $dbu) - $area}]

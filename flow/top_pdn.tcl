@@ -8,7 +8,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top grid: followpins, M7 over everything, M8 and M9 carrying the supply, pins on M9 at the bump pitch
-# pdngen's default M6 to M7 and M8 to M9 via arrays break the cut spacing rules, hence the cut pitches.
+# pdngen's default via arrays from M6 upwards break the cut spacing rules (45 nm on V6 and V7, 57 nm on V8), hence
+# the cut pitches.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -17,7 +18,7 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 50.0 -offset 10.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
-add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # lanes: their M6 straps meet the top's M7 straps

@@ -233,7 +233,7 @@ module rxeq_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[5:0]),
-    .scan_out          ()
+    .scan_out          (scan_out[5:0])
   );
 
   rxeq_lane u_lane1 (
@@ -261,7 +261,7 @@ module rxeq_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[11:6]),
-    .scan_out          ()
+    .scan_out          (scan_out[11:6])
   );
 
   rxeq_lane u_lane2 (
@@ -289,7 +289,7 @@ module rxeq_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[17:12]),
-    .scan_out          ()
+    .scan_out          (scan_out[17:12])
   );
 
   rxeq_lane u_lane3 (
@@ -317,7 +317,7 @@ module rxeq_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[23:18]),
-    .scan_out          ()
+    .scan_out          (scan_out[23:18])
   );
 
   rxeq_lane u_lane4 (
@@ -345,7 +345,7 @@ module rxeq_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[29:24]),
-    .scan_out          ()
+    .scan_out          (scan_out[29:24])
   );
 
   rxeq_lane u_lane5 (
@@ -373,7 +373,7 @@ module rxeq_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[35:30]),
-    .scan_out          ()
+    .scan_out          (scan_out[35:30])
   );
 
   rxeq_lane u_lane6 (
@@ -401,7 +401,7 @@ module rxeq_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[41:36]),
-    .scan_out          ()
+    .scan_out          (scan_out[41:36])
   );
 
   rxeq_lane u_lane7 (
@@ -429,7 +429,7 @@ module rxeq_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[47:42]),
-    .scan_out          ()
+    .scan_out          (scan_out[47:42])
   );
 
   // configuration links
@@ -835,6 +835,6 @@ module rxeq_top (
   );
 
   // chains are not stitched yet
-  assign scan_out = 52'd0;
+  assign scan_out[51:48] = 4'd0;
 
 endmodule

@@ -47,6 +47,24 @@ proc edge_pins {names edge layer {x ""} {distance ""}} {
   return $bad
 }
 
+# the next scan flip-flop or scan output behind a net, through buffers and inverters
+proc scan_successor {net depth} {
+  foreach term [$net getBTerms] {
+    if {[$term getIoType] eq "OUTPUT" && [string match scan_out* [$term getName]]} { return [list port [$term getName]] }
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop [$iterm getInst]] }
+  }
+  if {$depth == 0} { return {} }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    set found [scan_successor [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+    if {[llength $found]} { return $found }
+  }
+  return {}
+}
+
 read_db $::env(DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -66,7 +84,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_WELLTAP" || [$master isBlock]} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour] &&
+      ![regexp {^u_(rx|core)_reset/stage[12]} [$inst getName]]} {
     incr flops
     set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
     set twin_area [expr {$twin_area + [um [expr {[$twin getWidth] - [$master getWidth]}]] * [um [$master getHeight]]}]
@@ -200,26 +219,21 @@ if {$::env(LEVEL) eq "rxeq_lane"} {
       set net [[$block findBTerm "scan_in\[$i\]"] getNet]
       set length 0
       set end ""
+      set last ""
       while {$net ne "NULL" && $length <= 2000} {
-        set next "NULL"
-        foreach term [$net getBTerms] {
-          if {[$term getIoType] eq "OUTPUT"} { set end [$term getName] }
+        lassign [scan_successor $net 8] kind object
+        if {$kind ne "flop"} {
+          set end $object
+          break
         }
-        if {$end ne ""} break
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          set pin [[$iterm getMTerm] getName]
-          if {$pin eq "SI"} {
-            incr length
-            set next [[$inst findITerm QN] getNet]
-          } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            set next [[$inst findITerm Y] getNet]
-          }
-        }
-        set net $next
+        incr length
+        set last [$object getName]
+        set net [[$object findITerm QN] getNet]
       }
       lappend lengths $length
-      verdict [expr {$end eq "scan_out\[$i\]" && $length <= 1000}] "chain $i: $length flip-flops, ends at [expr {$end eq "" ? "no port" : $end}]"
+      set synchronizer [regexp {_sync/stage1} $last]
+      verdict [expr {$end eq "scan_out\[$i\]" && $length <= 1000 && !$synchronizer}] \
+        "chain $i: $length flip-flops, ends at [expr {$end eq "" ? "no port" : $end}][expr {$synchronizer ? " from a synchronizer's first stage" : ""}]"
     }
     verdict [expr {[tcl::mathop::+ {*}$lengths] == $scan_flops}] \
       "chains hold [tcl::mathop::+ {*}$lengths] of $scan_flops scan flip-flops"

@@ -78,3 +78,44 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by placement after synthesis"
+
+# clock domain crossings
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func_a", "func_b"]
+reason = "The last flip-flop of each scan chain drives scan_out, which the tester reads on scan_clk in shift alone. In the functional modes the port carries no data."
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset.caught"]
+reason = "rx_rst_n is asynchronous. The reset block's catch flip-flop takes it, and two stages on the switched rx clock synchronize assertion and release."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.caught"]
+reason = "core_rst_n is asynchronous. The reset block's catch flip-flop takes it, and two stages on core_clk synchronize assertion and release."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_sel"]
+reason = "rate_sel is asynchronous and passes a two-flop synchronizer on the switched rx clock before the rate sequencer reads it."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_endpoint.core_down_crossing", "u_endpoint.rx_down_crossing", "u_endpoint.rx_write_delay[3]"]
+reason = "The configuration endpoint's reset handshake flags are levels that stay for several cycles of the receiving clock."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_endpoint.u_request_fifo.write_gray", "u_endpoint.u_request_fifo.write_binary[2]", "u_endpoint.u_request_fifo.read_gray", "u_endpoint.u_request_fifo.read_binary[2]", "u_endpoint.u_response_fifo.write_gray", "u_endpoint.u_response_fifo.write_binary[2]", "u_endpoint.u_response_fifo.read_gray", "u_endpoint.u_response_fifo.read_binary[2]"]
+gated_by = ["u_endpoint.core_write_reset", "u_endpoint.rx_write_delay[3]", "u_endpoint.rx_awaiting", "u_endpoint.core_awaiting", "u_endpoint.u_core_down_sync.q", "u_endpoint.u_rx_down_sync.q", "u_rx_reset.logic_reset", "u_core_reset.logic_reset"]
+reason = "Gray pointers of the configuration FIFOs. The top bit of a Gray pointer equals the binary pointer's top bit, and synthesis keeps one register for both. Each pointer synchronizer is cleared by its side's FIFO reset, which the endpoint's reset handshake makes from these registers."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_endpoint.u_request_fifo.storage", "u_endpoint.u_response_fifo.storage"]
+reason = "A FIFO entry is read only after its write pointer has passed the synchronizer, so it is stable for two cycles of the reading clock."

@@ -1,0 +1,40 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(NUM_CORES)
+source $platform_dir/liberty_suppressions.tcl
+
+# the stages after placement repair setup at SS and hold at FF in one session
+define_corners slow fast
+foreach {corner_name corner} {slow SS fast FF} {
+  foreach flavour $::env(ASAP7_USE_VT) {
+    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty -corner $corner_name \
+        $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${stamp}.lib.gz
+    }
+    read_liberty -corner $corner_name $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+  }
+  foreach view $::env(MACRO_LIB_$corner) { read_liberty -corner $corner_name $view }
+}
+set vt [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
+
+
+# cells and area of the top's own logic, without taps, fill and macros, and the core's utilization with all of these
+# but fill
+proc report_cells {} {
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {$type eq "CORE_SPACER"} continue
+    set used [expr {$used + $size}]
+    if {[$master isBlock] || $type eq "CORE_WELLTAP"} continue
+    incr cells
+    set area [expr {$area + $size}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  puts [format "top cells %d, %.1f um2, utilization %.1f%%" $cells $area [expr {100 * $used / $core_area}]]
+}
