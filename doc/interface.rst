@@ -176,7 +176,8 @@ laneN_rx_clk_out                   out   1                  lane N's switched rx
 laneN_rate_sel                     in    1     async
 laneN_rx_rst_n                     in    1     async
 scan_clk, scan_en, test_mode       in    1
-scan_in, scan_out                  in/out 52   scan_clk     48 lane chains (lane N on bits 6N+5:6N) and four top chains
+scan_in                            in    52    scan_clk     48 lane chains (lane N on bits 6N+5:6N) and four top chains
+scan_out                           out   52    scan_clk     the same chains' outputs
 ================================= ===== ===== ============ ===========================================================
 
 Management packets

@@ -32,7 +32,20 @@ column pitch               105 / 32                          3.28 um
 ========================== ================================= ================ ==========
 
 The outline is set again from the first synthesis's measured cell area by the same rule, and the figures below that
-depend on it (pin steps, die width, lane positions) follow.
+depend on it (pin steps, die width, lane positions) follow. The first synthesis with two FFE taps measured:
+
+============== ============================================ ================== ============================
+figure         arithmetic                                   value              run
+============== ============================================ ================== ============================
+cells                                                       49,025             lane_ffe_taps.rst
+cell area                                                   5,914.5 um²        lane_ffe_taps.rst
+scan twins                                                  +347.7 um²         lane_two_taps_placement.rst
+core           (5,914.5 + 347.7) / 0.54, at 1.6 to 1        137.11 x 85.05 um  lane_two_taps_placement.rst
+die            the core and its margin                      139.27 x 87.21 um  lane_two_taps_placement.rst
+============== ============================================ ================== ============================
+
+The estimates below are kept as the plan's reasoning; the lane's floorplan scripts derive every position from the
+measured outline.
 
 Lane pins
 ---------
