@@ -146,14 +146,14 @@ lane-timing: $(LANE)/4_place.odb
 	$(call OPENROAD,$(LANE),flow/timing.tcl,5_timing,DESIGN=rxeq_lane)
 
 # continuous integration: the lane through global placement, its constraints in every mode, the floorplan targets
-lane-ci: $(LANE)/4_1_global_place.odb
+lane-ci: $(LANE)/4_2_scan_stitch.odb
 	for mode in $(MODES); do \
 		$(call OPENROAD,$(LANE),flow/ci_checks.tcl,ci_$$mode,DESIGN=rxeq_lane MODE=$$mode) || exit 1; \
 	done
 	$(call OPENROAD,$(LANE),scripts/check_floorplan.tcl,ci_floorplan,LEVEL=rxeq_lane STAGE=floorplan \
 		DB=$(LANE)/2_floorplan.odb)
 	$(call OPENROAD,$(LANE),scripts/check_floorplan.tcl,ci_global_place,LEVEL=rxeq_lane STAGE=placed \
-		DB=$(LANE)/4_1_global_place.odb)
+		DB=$(LANE)/4_2_scan_stitch.odb)
 
 lane-check-floorplan: $(LANE)/4_place.odb
 	$(call OPENROAD,$(LANE),scripts/check_floorplan.tcl,check_floorplan,LEVEL=rxeq_lane STAGE=placed \

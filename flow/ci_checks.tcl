@@ -1,5 +1,5 @@
 source flow/platform.tcl
-read_db $::env(LEVEL_DIR)/4_1_global_place.odb
+read_db $::env(LEVEL_DIR)/4_2_scan_stitch.odb
 set block [ord::get_db_block]
 set failures {}
 
