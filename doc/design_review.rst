@@ -63,14 +63,14 @@ Review of the plan
        and loads the new mode's presets and the start-up phase, so decisions match from the first valid word.
      - rate-switch run, A to B to A under live clocks, repeated with the ``rate_sel`` edge at several phases across an
        ``rx_clk_b`` period, checking the narrowest pulse (450 ps) and the match within 2,000 cycles
-     - passes on RTL (lane bench, rate_switch); with cell delays planned
+     - passes on RTL (lane bench, rate_switch) and with post-tree cell delays (check-rate-switch, 484 ps narrowest pulse)
    * - L3
      - With synchronous reset and the margining clock gate closed, an rx reset leaves the grid position, the counts,
        ``afe_margin_phase`` and ``afe_margin_offset`` at their old values.
      - medium
      - Each clock gate is forced open while its domain is in reset, and the logic reset lasts at least four cycles.
      - four-state reset run (Icarus), and a lane testbench run that resets in mid-scan
-     - passes (lane bench, margin_reset); four-state run planned
+     - passes (lane bench, margin_reset; check-reset-x at both levels)
    * - L4
      - ``cfg_in_ready`` and ``mgmt_in_ready``, from flip-flops with synchronous reset, stay high until the next edge,
        while the input register takes its reset value on that edge. The word accepted on that edge is lost.
@@ -95,14 +95,14 @@ Review of the plan
      - One AO222 combines both rx clocks and ``scan_clk``, and the tree with its clock gates gets 240 ps (315 ps in all
        with derate).
      - insertion and skew per mode with derates, after the first clock tree run
-     - planned
+     - passes in the lane: rx insertion 331 ps at SS in its first whole sign-off run, skew 28.7 ps over the tree (check-clock-tree)
    * - M1
      - AFE input hold at FF needs 5 or 6 delay cells on each of the 224 inputs, about 1,300 a lane instead of the
        1,000 counted.
      - low
      - The lane's size estimate counts 1,300 hold delay cells.
      - hold at FF in the lane's sign-off timing, and the lane's cell count after routing
-     - planned
+     - 1,657 hold buffers after the lane's tree, hold +1.6 ps at FF in its first whole sign-off run
    * - M2
      - The lane holds about 4,300 flip-flops, and a chain holds at most 1,000, so the lane needs at least five chains
        and the top's scan port count follows from the lane's.
@@ -110,7 +110,7 @@ Review of the plan
      - Six chains a lane (about 720 flip-flops each), and 52 scan ports at the top (48 lane chains and four top
        chains).
      - scan shift simulation through every chain
-     - six chains of 792 to 802 flip-flops stitched; shift simulation planned
+     - passes for the lane: six chains of 792 to 802 flip-flops shift intact (check-scan-shift); the top's chains are not stitched yet
 
 Second reading
 --------------

@@ -72,14 +72,14 @@ The test command, which CI runs, is
     bash .ci/run
 
 It installs what it needs, runs the reference model's checks, `signoff run --only lock,design,bench,coverage,mutants` at
-both levels, the lane's flow through global placement with its constraint and floorplan checks, the top's synthesis and
-`signoff run --early` at both levels, and ends with a line `ci: N passed, N failed`.
+both levels, the lane's flow through global placement and scan stitching with its constraint, floorplan and chain
+checks, the top's synthesis with the lane as a black box, and `signoff run --early` at both levels, and ends with a line `ci: N passed, N failed`.
 
 | target | what it does |
 |---|---|
-| `make lane` | lane synthesis, floorplan, scan, power grid and placement |
-| `make top` | top synthesis (lanes and SRAMs as macros), floorplan, power grid and placement |
-| `make lane-ci` | the lane through global placement, with the constraint and floorplan checks of CI |
+| `make lane` | the lane from synthesis to a routed database, GDS and its views for the top |
+| `make top` | the top from synthesis (lanes and SRAMs as macros) to a routed database and GDS (so far run through routing only on views of the earlier three-tap lane, with no figures recorded) |
+| `make lane-ci` | the lane through global placement and scan stitching, with the constraint and floorplan checks of CI |
 | `make check-*` | the project's own checks (doc/verification.rst) |
 | `python3 model/gen_cases.py` | regenerates the lane cases in tests/cases/ from the reference model |
 
