@@ -29,7 +29,7 @@ TOP_RTL ?= $(shell jq -r '.files[]' designs/rxeq_top.json)
 	lane-cts lane-repair lane-global-route lane-route lane-final lane-clocks lane-timing lane-ci \
 	lane-check-floorplan lane-picture lane-abstract
 
-lane: $(LANE)/6_final.gds $(LANE_VIEWS)
+lane: $(LANE)/6_final.gds
 
 # lane synthesis
 $(LANE)/1_synth.v: $(LANE_RTL) flow/rxeq_lane.mk
@@ -171,6 +171,8 @@ lane-picture: $(LANE)/4_place.odb
 # lane abstract from the routed lane: LEF once, Liberty in one session a corner
 LANE_VIEWS := $(LANE)/views/rxeq_lane.lef $(foreach corner,ss tt ff,$(LANE)/views/rxeq_lane_$(corner).lib)
 
+lane: $(LANE_VIEWS)
+
 $(LANE_VIEWS) &: $(LANE)/6_final.odb flow/lane_abstract.tcl flow/merge_model.py
 	$(MAKE) lane-abstract
 
@@ -183,7 +185,7 @@ lane-abstract: $(LANE)/6_final.odb
 # top synthesis, with the lane and the SRAM as macros
 # the lane's own RTL stays out, or its parameter would be passed to the Liberty cell that stands in for it.
 .PHONY: top top-synth top-floorplan top-pdn top-global-place top-place top-timing top-picture \
-	top-check-floorplan top-cts top-global-route top-route top-final top-gds
+	top-check-floorplan top-cts top-repair top-global-route top-route top-final top-gds top-bumps
 
 top: $(TOP)/6_final.gds
 
@@ -232,8 +234,12 @@ top-place: $(TOP)/4_1_global_place.odb
 	$(call OPENROAD,$(TOP),flow/top_place.tcl,4_place,$(TOP_MACROS))
 
 # top clock tree, global and detailed routing, fill and final views, each from the previous stage's database
-$(TOP)/5_cts.odb: $(TOP)/4_place.odb flow/top_cts.tcl flow/top_corners.tcl
+$(TOP)/5_1_cts.odb: $(TOP)/4_place.odb flow/top_cts.tcl flow/top_corners.tcl
 	$(MAKE) top-cts
+
+# then hold in shift and func_b, one mode a session
+$(TOP)/5_cts.odb: $(TOP)/5_1_cts.odb flow/top_repair.tcl constraints/rxeq_top_shift.sdc constraints/rxeq_top_func_b.sdc
+	$(MAKE) top-repair
 
 $(TOP)/6_1_global_route.odb: $(TOP)/5_cts.odb flow/top_global_route.tcl
 	$(MAKE) top-global-route
@@ -245,7 +251,12 @@ $(TOP)/6_final.odb: $(TOP)/6_2_route.odb flow/top_final.tcl
 	$(MAKE) top-final
 
 top-cts: $(TOP)/4_place.odb
-	$(call OPENROAD,$(TOP),flow/top_cts.tcl,5_cts,$(TOP_MACROS))
+	$(call OPENROAD,$(TOP),flow/top_cts.tcl,5_1_cts,$(TOP_MACROS))
+
+top-repair: $(TOP)/5_1_cts.odb
+	$(call OPENROAD,$(TOP),flow/top_repair.tcl,5_2_repair_shift,MODE=shift SOURCE=5_1_cts RESULT=5_2_repair_shift \
+		$(TOP_MACROS))
+	$(call OPENROAD,$(TOP),flow/top_repair.tcl,5_cts,MODE=func_b SOURCE=5_2_repair_shift RESULT=5_cts $(TOP_MACROS))
 
 top-global-route: $(TOP)/5_cts.odb
 	$(call OPENROAD,$(TOP),flow/top_global_route.tcl,6_1_global_route,$(TOP_MACROS))
@@ -255,6 +266,10 @@ top-route: $(TOP)/6_1_global_route.odb
 
 top-final: $(TOP)/6_2_route.odb
 	$(call OPENROAD,$(TOP),flow/top_final.tcl,6_final,$(TOP_MACROS))
+
+# bump feed points for the static drop, written out into signoff/rxeq_top.toml
+top-bumps: $(TOP)/6_final.odb
+	$(call OPENROAD,$(TOP),flow/top_bumps.tcl,6_bumps)
 
 # GDS: the top's DEF with the kit's cells and the routed lane streamed in by the kit's merge script. The SRAM's
 # layout is not in the kit, so its cell stays empty.
@@ -275,6 +290,7 @@ top-gds: $(TOP)/6_final.odb
 		-rd in_files="$(foreach tag,$(CELL_TAGS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(TOP_LANE_GDS)" \
 		-rd seal_file= -rd layer_map= -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$(TOP)/6_final.gds \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/6_gds.log; test $${PIPESTATUS[0]} -eq 0
+	$$PYTHON_EXE flow/lane_gds_vias.py $(TOP)/6_final.gds rxeq_top | tee -a $(TOP)/6_gds.log; test $${PIPESTATUS[0]} -eq 0
 
 top-timing: $(TOP)/4_place.odb
 	$(call OPENROAD,$(TOP),flow/timing.tcl,5_timing,DESIGN=rxeq_top $(TOP_MACROS))

@@ -60,3 +60,7 @@ set_input_delay {*}$scan_outside -max 3000 $tester_inputs
 set_input_delay {*}$scan_outside -min 0 $tester_inputs
 set_output_delay {*}$scan_outside -max 3000 $tester_outputs
 set_output_delay {*}$scan_outside -min 0 $tester_outputs
+
+# test_mode bypasses the core reset synchronizer in this mode, so the removal check at its catch flip-flop guards a
+# state that nothing reads.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync/caught*/RESETN]

@@ -24,8 +24,9 @@ report_tns
 
 # repair on global route parasitics
 repair_design
-# 10 ps of hold margin here, since the routed lane kept under 2 ps of the 5 ps that repair left at global route
-repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -repair_tns 100 -verbose
+# 15 ps of hold margin here: the routed lane kept 1.6 ps of a 5 ps margin and 4.9 ps of a 10 ps one, and flat
+# timing of the top reads a block's hold a few ps worse than the block alone
+repair_timing -setup -hold -setup_margin 20 -hold_margin 15 -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/6_1_congestion_repair.rpt

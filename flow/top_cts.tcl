@@ -84,12 +84,12 @@ proc mean_arrival {pins} {
   expr {$total / [llength $pins]}
 }
 
-# lane core_clk latency inside the lane: the middle of the view's early and late clock tree paths
-proc lane_latency {view} {
+# a clock's latency inside the lane: the middle of the view's early and late clock tree paths at its pin
+proc lane_latency {view pin} {
   set file [open $view]
   set text [read $file]
   close $file
-  set start [string first {pin("core_clk")} $text]
+  set start [string first "pin(\"$pin\")" $text]
   foreach side {min max} {
     set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $side]
     regexp -start $start $pattern $text -> $side
@@ -168,13 +168,25 @@ foreach leaf $tree_leaves {
   lappend register_taps [list $leaf $pins]
 }
 
-# scan_clk to the lanes on a tree of the same shape, and straight into the test mux
+# scan_clk to the lanes on a tree of the same shape, and into the test mux through a tap of its own
+set scan_clk_net [[$block findBTerm scan_clk] getNet]
 set tree_leaves {}
-build_tree scan_clk_tree [[$block findBTerm scan_clk] getNet] $lanes_left $lanes_right $scan_clk_y \
-  [llength $lanes] [lane_pins $lanes scan_clk]
+build_tree scan_clk_tree $scan_clk_net $lanes_left $lanes_right $scan_clk_y [llength $lanes] \
+  [lane_pins $lanes scan_clk]
+set scan_taps {}
+foreach leaf $tree_leaves {
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $leaf} { lappend scan_taps [list $leaf $iterm] }
+  }
+}
+set scan_mux_net [add_net scan_clk_mux_net]
+[$mux findITerm B1] disconnect
+[$mux findITerm B1] connect $scan_mux_net
+set scan_mux_tap [add_buffer scan_clk_mux_tap BUFx4_ASAP7_75t_$vt $mux_x $scan_clk_y $scan_clk_net $scan_mux_net]
 
 set chains [dict create]
-foreach tap [concat [list $mux_tap] [lmap entry [concat $lane_taps $register_taps] { lindex $entry 0 }]] {
+foreach tap [concat [list $mux_tap $scan_mux_tap] [lmap entry [concat $lane_taps $register_taps $scan_taps] {
+  lindex $entry 0 }]] {
   dict set chains [$tap getName] {}
 }
 
@@ -209,7 +221,7 @@ foreach clock_pin $srams {
 
 # balance: every register tap to the latest tap, then lanes and registers to the latest of both
 set lane_view [lindex $::env(MACRO_LIB_SS) 0]
-set lane_internal [lane_latency $lane_view]
+set lane_internal [lane_latency $lane_view core_clk]
 puts [format "lane core_clk latency inside the lane %.1f ps" $lane_internal]
 proc arrivals {} {
   estimate_parasitics -placement
@@ -271,15 +283,56 @@ dict for {tap latency} [arrivals] {
     $latency]
 }
 
+# scan_clk, as shift will see it: the registers behind the test mux take scan_clk's arrival at B1 plus what the tree
+# adds to core_clk from A1, and the lanes their pin arrival plus their core side's latency. the links meet only the
+# lanes' core side, whose flip-flops take scan_clk through the lane's own test mux onto its core_clk tree, and the
+# joined view gives scan_clk no clock tree path of its own.
+set lane_scan_internal $lane_internal
+proc pin_arrival {iterm} {
+  get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+proc scan_arrivals {} {
+  estimate_parasitics -placement
+  set registers [expr {([tcl::mathop::+ {*}[lmap entry $::register_taps { mean_arrival [lindex $entry 1] }]]) /
+    [llength $::register_taps]}]
+  set found [dict create $::scan_mux_tap [expr {$registers - [pin_arrival [$::mux findITerm A1]] +
+    [pin_arrival [$::mux findITerm B1]]}]]
+  foreach entry $::scan_taps {
+    dict set found [lindex $entry 0] [expr {[pin_arrival [lindex $entry 1]] + $::lane_scan_internal}]
+  }
+  return $found
+}
+
+for {set pass 0} {$pass < 2} {incr pass} {
+  set found [scan_arrivals]
+  set target [tcl::mathfunc::max {*}[dict values $found]]
+  set added 0
+  dict for {tap latency} $found {
+    set count [expr {int(($target - $latency) / $delay_step)}]
+    if {$count > 0} {
+      delay_tap $tap $count
+      incr added $count
+    }
+  }
+  puts [format "scan pass %d: target %.1f ps, %d delay buffers" $pass $target $added]
+  if {!$added} break
+}
+dict for {tap latency} [scan_arrivals] {
+  puts [format "tap %-28s %4d delay buffers, %.1f ps" [$tap getName] [llength [dict get $chains [$tap getName]]] \
+    $latency]
+}
+
 # legal rows for the new buffers
 detailed_placement
 global_connect
 
-# timing repair against the built tree
+# hold repair against the built tree
+# setup waits for the global routes. the placement estimate puts the long eye-map and encoder nets on an average
+# wire of 32 ohm/um, where repair_timing chased 460 ps that the routed nets, on M4 to M6, do not have.
 set ::clock_tree_built 1
 read_sdc constraints/rxeq_top_func_a.sdc
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
 optimize_mirroring
@@ -298,4 +351,4 @@ report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance sl
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db $::env(LEVEL_DIR)/5_cts.odb
+write_db $::env(LEVEL_DIR)/5_1_cts.odb

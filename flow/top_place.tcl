@@ -5,8 +5,13 @@ source $platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
 # electrical repair
+# repair_design leaves nets that case analysis holds constant alone, and test_mode and scan_en cross the die to
+# every lane, so they are repaired with their case values lifted and the constraints read again after.
 estimate_parasitics -placement
 repair_design
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+read_sdc constraints/rxeq_top_func_a.sdc
 repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_$vt/L
 repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_$vt/H
 

@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow on the RTL of its time. Timing is func_a at SS with 5% derates and the
-specification's uncertainties. Up to run 9 clocks are ideal and parasitics come from placement. Runs 10 to 13 follow
-the two-tap lane through its trees and routing, and run 13 is its first whole sign-off run, whose figures are the worst
-over every mode and corner. Top figures rest on the lane's pre-tree views and the SRAM's typical-only Liberty and are
-estimates.
+specification's uncertainties. Up to run 9 clocks are ideal and parasitics come from placement. Runs 10 to 14 follow
+the two-tap lane through its trees and routing. Run 10 has ideal clocks, runs 11 and 12 are read after repair with
+propagated clocks, their hold figure the worse of SS and FF, and runs 13 and 14 are whole sign-off runs, whose figures
+are the worst over every mode and corner. Top figures rest on the lane's pre-tree views and the SRAM's typical-only
+Liberty and are estimates.
 
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
 run level what                           stage reached    WNS       TNS         hold      overflow DRC     area
@@ -19,10 +20,11 @@ run level what                           stage reached    WNS       TNS         
 7   lane  floorplan check, damaged copy  floorplan        not timed not timed   not timed not run  not run
 8   top   constraints, early check       global placement not timed not timed   not timed not run  not run
 9   lane  FFE tap count, 3 and 2 taps    synthesis        not timed not timed   not timed not run  not run 5,914.5 um2 (2 taps)
-10  lane  two taps, scan, placement      placement        +80.5 ps  0           not read  not run  not run 6,162 um2
-11  lane  clock trees and repair         clock tree       not read  not read    not read  not run  not run
-12  lane  global route with repair       global route     +21.1 ps  0           +5.0 ps   0        not run
+10  lane  two taps, scan, placement      placement        +49.2 ps  0           not read  not run  not run 6,167 um2
+11  lane  clock trees and repair         clock tree       +10.9 ps  0           +5.0 ps   not run  not run
+12  lane  global route with repair       global route     +21.1 ps  0           +5.0 ps   0        not run 6,537 um2
 13  lane  detailed route, sign-off run   routed, GDS      +44.7 ps  0           +1.6 ps   0        0       6,495 um2 cells
+14  lane  fixes of run 13, sign-off run  routed, GDS      +42.4 ps  0           +4.9 ps   0        0       6,530 um2 cells
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
 
 Records:
@@ -38,6 +40,8 @@ Records:
 * ``lane_clock_tree.rst`` (run 11): the trees, hold repair on the AFE inputs, insertion and skew per mode.
 * ``lane_route.rst`` and ``lane_signoff_first.txt`` (runs 12 and 13): routing, the first whole sign-off run, its
   failures and their fixes.
+* ``lane_final.rst`` (run 14): the lane rebuilt with those fixes, its views for the top and its second whole
+  sign-off run.
 * ``checks_*.rst``: the project's own checks, each with its run on the design and its failure on a damaged input.
 
 The lane's hold figure and all of the top's are read with ideal clocks and say little before the tree. The top's

@@ -70,7 +70,8 @@ Causes and fixes:
   are now bounded to half a scan_clk period by ``set_max_delay -ignore_clock_latency``, and their hold checks stay.
   ``signoff run --only constrained`` then passed 26 of 26.
 * The hold margin at global route was raised from 5 to 10 ps, since 1.6 ps was left at FF after routing, and flat
-  timing of the top reads a block's hold a few ps worse than alone.
+  timing of the top reads a block's hold a few ps worse than alone. 10 ps left 4.9 ps, and the margin is now 15 ps
+  (``lane_final.rst``).
 * The flow's repair sessions after the tree estimated parasitics before reading the constraints, so clock nets took
   the signal wire model. They now read the constraints first.
 

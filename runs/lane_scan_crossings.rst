@@ -27,7 +27,7 @@ The ``glitch`` line above also named the functional path: ``u_rate_sync/_8_`` to
 synthesized netlist one TIELO held scan_out low and also the synchronizer's reset input, which is tied to 0 in the
 RTL. The stitching script gave scan_out its buffer on that shared net, so the last flip-flop of chain 0 drove the rate
 synchronizer's reset. The script now gives each output port a net of its own and leaves the tie on the old one
-(``scan_out[0]_tied``). The equivalence check on the restitched database passed (5 of 5 items, scan_en and test_mode
+(``scan_out_0_tied``). The equivalence check on the restitched database passed (5 of 5 items, scan_en and test_mode
 held at 0).
 
 A net named like a port

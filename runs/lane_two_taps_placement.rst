@@ -41,17 +41,18 @@ Every synchronizer's first stage takes its scan input from a flip-flop of its ow
 next, so no chain ends on a first stage (``lane_scan_crossings.rst`` says why). The chain list for the shift
 simulation is ``build/flow/rxeq_lane/scan_chains.txt``: a line ``chain N scan_in[N] scan_out[N] LENGTH`` and then
 the flip-flops from scan input to scan output, as named in the netlist. Each flip-flop inverts, and the port buffers
-do not.
+do not. The stitched database and netlist are ``4_2_scan_stitch.odb`` and ``.v``, and the CI checks the lane there,
+since before the stitching every scan input and enable is open.
 
 =============== ===== ===== ===== ===== ===== =====
 chain           0     1     2     3     4     5
 =============== ===== ===== ===== ===== ===== =====
-flip-flops      792   795   795   802   792   793
+flip-flops      798   792   792   796   798   793
 =============== ===== ===== ===== ===== ===== =====
 
 scan_en is held by case analysis in every mode, and repair_design leaves a constant net alone, so the first placement
 left 4,771 enables on one BUFx4 (about 5 pF). The placement stage frees the case value for ``repair_design``, which
-then built a tree of 69 buffers.
+then built a tree of 70 buffers.
 
 Placement
 ---------
@@ -59,17 +60,19 @@ Placement
 =============================== ==================
 item                            value
 =============================== ==================
-cells                           48,619
-cell area                       6,162 um2
+cells                           48,704
+cell area                       6,167 um2
 utilization                     53% (floorplan check 52.5%, at most 62%)
-setup WNS, rx_clk_a, SS         +80.5 ps
+setup WNS, rx_clk_a, SS         +49.2 ps
 setup TNS                       0
 hold, ideal clocks, FF          +1.8 ps (not read)
 =============================== ==================
 
-The worst path now starts at ``u_sequencer/mode`` and runs through the phase detector's error signs
-(``u_timing_recovery/g_pair[4].u_error_first``) into ``pd_one`` at edge n+8. The floorplan check passes on the placed
-lane, chains included.
+The worst path starts at ``u_sequencer/mode`` and runs through the phase detector's error signs
+(``u_timing_recovery/g_pair[4].u_error_first``) into ``pd_one`` at edge n+8, followed by ``pd_two`` and the
+margining unit's mismatch count. An earlier placement of the same netlist, before the stitching moved into the global
+placement stage, met this path with +80.5 ps, so placement alone moves it by about 30 ps. The floorplan check passes on
+the placed lane, chains included.
 
 .. image:: lane_two_taps_placement.png
 

@@ -6,6 +6,362 @@ synth = "build/flow/rxeq_top/1_synth.v"
 odb = "build/flow/rxeq_top/6_final.odb"
 gds = "build/flow/rxeq_top/6_final.gds"
 
+# bumps: each rail fed on its M9 straps at a 50 um pitch in x and y, three points 8 um apart under each 16 um pad,
+# as flow/top_bumps.tcl writes them from the final database (make top-bumps)
+[power]
+sources.VDD = [
+  ["M9", 14.280, 19.245],
+  ["M9", 14.280, 27.245],
+  ["M9", 14.280, 35.245],
+  ["M9", 14.280, 69.245],
+  ["M9", 14.280, 77.245],
+  ["M9", 14.280, 85.245],
+  ["M9", 64.280, 19.245],
+  ["M9", 64.280, 27.245],
+  ["M9", 64.280, 35.245],
+  ["M9", 64.280, 69.245],
+  ["M9", 64.280, 77.245],
+  ["M9", 64.280, 85.245],
+  ["M9", 114.280, 19.245],
+  ["M9", 114.280, 27.245],
+  ["M9", 114.280, 35.245],
+  ["M9", 114.280, 69.245],
+  ["M9", 114.280, 77.245],
+  ["M9", 114.280, 85.245],
+  ["M9", 164.280, 19.245],
+  ["M9", 164.280, 27.245],
+  ["M9", 164.280, 35.245],
+  ["M9", 164.280, 69.245],
+  ["M9", 164.280, 77.245],
+  ["M9", 164.280, 85.245],
+  ["M9", 214.280, 19.245],
+  ["M9", 214.280, 27.245],
+  ["M9", 214.280, 35.245],
+  ["M9", 214.280, 69.245],
+  ["M9", 214.280, 77.245],
+  ["M9", 214.280, 85.245],
+  ["M9", 264.280, 19.245],
+  ["M9", 264.280, 27.245],
+  ["M9", 264.280, 35.245],
+  ["M9", 264.280, 69.245],
+  ["M9", 264.280, 77.245],
+  ["M9", 264.280, 85.245],
+  ["M9", 314.280, 19.245],
+  ["M9", 314.280, 27.245],
+  ["M9", 314.280, 35.245],
+  ["M9", 314.280, 69.245],
+  ["M9", 314.280, 77.245],
+  ["M9", 314.280, 85.245],
+  ["M9", 364.280, 19.245],
+  ["M9", 364.280, 27.245],
+  ["M9", 364.280, 35.245],
+  ["M9", 364.280, 69.245],
+  ["M9", 364.280, 77.245],
+  ["M9", 364.280, 85.245],
+  ["M9", 414.280, 19.245],
+  ["M9", 414.280, 27.245],
+  ["M9", 414.280, 35.245],
+  ["M9", 414.280, 69.245],
+  ["M9", 414.280, 77.245],
+  ["M9", 414.280, 85.245],
+  ["M9", 464.280, 19.245],
+  ["M9", 464.280, 27.245],
+  ["M9", 464.280, 35.245],
+  ["M9", 464.280, 69.245],
+  ["M9", 464.280, 77.245],
+  ["M9", 464.280, 85.245],
+  ["M9", 514.280, 19.245],
+  ["M9", 514.280, 27.245],
+  ["M9", 514.280, 35.245],
+  ["M9", 514.280, 69.245],
+  ["M9", 514.280, 77.245],
+  ["M9", 514.280, 85.245],
+  ["M9", 564.280, 19.245],
+  ["M9", 564.280, 27.245],
+  ["M9", 564.280, 35.245],
+  ["M9", 564.280, 69.245],
+  ["M9", 564.280, 77.245],
+  ["M9", 564.280, 85.245],
+  ["M9", 614.280, 19.245],
+  ["M9", 614.280, 27.245],
+  ["M9", 614.280, 35.245],
+  ["M9", 614.280, 69.245],
+  ["M9", 614.280, 77.245],
+  ["M9", 614.280, 85.245],
+  ["M9", 664.280, 19.245],
+  ["M9", 664.280, 27.245],
+  ["M9", 664.280, 35.245],
+  ["M9", 664.280, 69.245],
+  ["M9", 664.280, 77.245],
+  ["M9", 664.280, 85.245],
+  ["M9", 714.280, 19.245],
+  ["M9", 714.280, 27.245],
+  ["M9", 714.280, 35.245],
+  ["M9", 714.280, 69.245],
+  ["M9", 714.280, 77.245],
+  ["M9", 714.280, 85.245],
+  ["M9", 764.280, 19.245],
+  ["M9", 764.280, 27.245],
+  ["M9", 764.280, 35.245],
+  ["M9", 764.280, 69.245],
+  ["M9", 764.280, 77.245],
+  ["M9", 764.280, 85.245],
+  ["M9", 814.280, 19.245],
+  ["M9", 814.280, 27.245],
+  ["M9", 814.280, 35.245],
+  ["M9", 814.280, 69.245],
+  ["M9", 814.280, 77.245],
+  ["M9", 814.280, 85.245],
+  ["M9", 864.280, 19.245],
+  ["M9", 864.280, 27.245],
+  ["M9", 864.280, 35.245],
+  ["M9", 864.280, 69.245],
+  ["M9", 864.280, 77.245],
+  ["M9", 864.280, 85.245],
+  ["M9", 914.280, 19.245],
+  ["M9", 914.280, 27.245],
+  ["M9", 914.280, 35.245],
+  ["M9", 914.280, 69.245],
+  ["M9", 914.280, 77.245],
+  ["M9", 914.280, 85.245],
+  ["M9", 964.280, 19.245],
+  ["M9", 964.280, 27.245],
+  ["M9", 964.280, 35.245],
+  ["M9", 964.280, 69.245],
+  ["M9", 964.280, 77.245],
+  ["M9", 964.280, 85.245],
+  ["M9", 1014.280, 19.245],
+  ["M9", 1014.280, 27.245],
+  ["M9", 1014.280, 35.245],
+  ["M9", 1014.280, 69.245],
+  ["M9", 1014.280, 77.245],
+  ["M9", 1014.280, 85.245],
+  ["M9", 1064.280, 19.245],
+  ["M9", 1064.280, 27.245],
+  ["M9", 1064.280, 35.245],
+  ["M9", 1064.280, 69.245],
+  ["M9", 1064.280, 77.245],
+  ["M9", 1064.280, 85.245],
+  ["M9", 1114.280, 19.245],
+  ["M9", 1114.280, 27.245],
+  ["M9", 1114.280, 35.245],
+  ["M9", 1114.280, 69.245],
+  ["M9", 1114.280, 77.245],
+  ["M9", 1114.280, 85.245],
+  ["M9", 1164.280, 19.245],
+  ["M9", 1164.280, 27.245],
+  ["M9", 1164.280, 35.245],
+  ["M9", 1164.280, 69.245],
+  ["M9", 1164.280, 77.245],
+  ["M9", 1164.280, 85.245],
+  ["M9", 1214.280, 19.245],
+  ["M9", 1214.280, 27.245],
+  ["M9", 1214.280, 35.245],
+  ["M9", 1214.280, 69.245],
+  ["M9", 1214.280, 77.245],
+  ["M9", 1214.280, 85.245],
+  ["M9", 1264.280, 19.245],
+  ["M9", 1264.280, 27.245],
+  ["M9", 1264.280, 35.245],
+  ["M9", 1264.280, 69.245],
+  ["M9", 1264.280, 77.245],
+  ["M9", 1264.280, 85.245],
+  ["M9", 1314.280, 19.245],
+  ["M9", 1314.280, 27.245],
+  ["M9", 1314.280, 35.245],
+  ["M9", 1314.280, 69.245],
+  ["M9", 1314.280, 77.245],
+  ["M9", 1314.280, 85.245],
+  ["M9", 1364.280, 19.245],
+  ["M9", 1364.280, 27.245],
+  ["M9", 1364.280, 35.245],
+  ["M9", 1364.280, 69.245],
+  ["M9", 1364.280, 77.245],
+  ["M9", 1364.280, 85.245],
+  ["M9", 1414.280, 19.245],
+  ["M9", 1414.280, 27.245],
+  ["M9", 1414.280, 35.245],
+  ["M9", 1414.280, 69.245],
+  ["M9", 1414.280, 77.245],
+  ["M9", 1414.280, 85.245],
+]
+sources.VSS = [
+  ["M9", 11.080, 19.245],
+  ["M9", 11.080, 27.245],
+  ["M9", 11.080, 35.245],
+  ["M9", 11.080, 69.245],
+  ["M9", 11.080, 77.245],
+  ["M9", 11.080, 85.245],
+  ["M9", 61.080, 19.245],
+  ["M9", 61.080, 27.245],
+  ["M9", 61.080, 35.245],
+  ["M9", 61.080, 69.245],
+  ["M9", 61.080, 77.245],
+  ["M9", 61.080, 85.245],
+  ["M9", 111.080, 19.245],
+  ["M9", 111.080, 27.245],
+  ["M9", 111.080, 35.245],
+  ["M9", 111.080, 69.245],
+  ["M9", 111.080, 77.245],
+  ["M9", 111.080, 85.245],
+  ["M9", 161.080, 19.245],
+  ["M9", 161.080, 27.245],
+  ["M9", 161.080, 35.245],
+  ["M9", 161.080, 69.245],
+  ["M9", 161.080, 77.245],
+  ["M9", 161.080, 85.245],
+  ["M9", 211.080, 19.245],
+  ["M9", 211.080, 27.245],
+  ["M9", 211.080, 35.245],
+  ["M9", 211.080, 69.245],
+  ["M9", 211.080, 77.245],
+  ["M9", 211.080, 85.245],
+  ["M9", 261.080, 19.245],
+  ["M9", 261.080, 27.245],
+  ["M9", 261.080, 35.245],
+  ["M9", 261.080, 69.245],
+  ["M9", 261.080, 77.245],
+  ["M9", 261.080, 85.245],
+  ["M9", 311.080, 19.245],
+  ["M9", 311.080, 27.245],
+  ["M9", 311.080, 35.245],
+  ["M9", 311.080, 69.245],
+  ["M9", 311.080, 77.245],
+  ["M9", 311.080, 85.245],
+  ["M9", 361.080, 19.245],
+  ["M9", 361.080, 27.245],
+  ["M9", 361.080, 35.245],
+  ["M9", 361.080, 69.245],
+  ["M9", 361.080, 77.245],
+  ["M9", 361.080, 85.245],
+  ["M9", 411.080, 19.245],
+  ["M9", 411.080, 27.245],
+  ["M9", 411.080, 35.245],
+  ["M9", 411.080, 69.245],
+  ["M9", 411.080, 77.245],
+  ["M9", 411.080, 85.245],
+  ["M9", 461.080, 19.245],
+  ["M9", 461.080, 27.245],
+  ["M9", 461.080, 35.245],
+  ["M9", 461.080, 69.245],
+  ["M9", 461.080, 77.245],
+  ["M9", 461.080, 85.245],
+  ["M9", 511.080, 19.245],
+  ["M9", 511.080, 27.245],
+  ["M9", 511.080, 35.245],
+  ["M9", 511.080, 69.245],
+  ["M9", 511.080, 77.245],
+  ["M9", 511.080, 85.245],
+  ["M9", 561.080, 19.245],
+  ["M9", 561.080, 27.245],
+  ["M9", 561.080, 35.245],
+  ["M9", 561.080, 69.245],
+  ["M9", 561.080, 77.245],
+  ["M9", 561.080, 85.245],
+  ["M9", 611.080, 19.245],
+  ["M9", 611.080, 27.245],
+  ["M9", 611.080, 35.245],
+  ["M9", 611.080, 69.245],
+  ["M9", 611.080, 77.245],
+  ["M9", 611.080, 85.245],
+  ["M9", 661.080, 19.245],
+  ["M9", 661.080, 27.245],
+  ["M9", 661.080, 35.245],
+  ["M9", 661.080, 69.245],
+  ["M9", 661.080, 77.245],
+  ["M9", 661.080, 85.245],
+  ["M9", 711.080, 19.245],
+  ["M9", 711.080, 27.245],
+  ["M9", 711.080, 35.245],
+  ["M9", 711.080, 69.245],
+  ["M9", 711.080, 77.245],
+  ["M9", 711.080, 85.245],
+  ["M9", 761.080, 19.245],
+  ["M9", 761.080, 27.245],
+  ["M9", 761.080, 35.245],
+  ["M9", 761.080, 69.245],
+  ["M9", 761.080, 77.245],
+  ["M9", 761.080, 85.245],
+  ["M9", 811.080, 19.245],
+  ["M9", 811.080, 27.245],
+  ["M9", 811.080, 35.245],
+  ["M9", 811.080, 69.245],
+  ["M9", 811.080, 77.245],
+  ["M9", 811.080, 85.245],
+  ["M9", 861.080, 19.245],
+  ["M9", 861.080, 27.245],
+  ["M9", 861.080, 35.245],
+  ["M9", 861.080, 69.245],
+  ["M9", 861.080, 77.245],
+  ["M9", 861.080, 85.245],
+  ["M9", 911.080, 19.245],
+  ["M9", 911.080, 27.245],
+  ["M9", 911.080, 35.245],
+  ["M9", 911.080, 69.245],
+  ["M9", 911.080, 77.245],
+  ["M9", 911.080, 85.245],
+  ["M9", 961.080, 19.245],
+  ["M9", 961.080, 27.245],
+  ["M9", 961.080, 35.245],
+  ["M9", 961.080, 69.245],
+  ["M9", 961.080, 77.245],
+  ["M9", 961.080, 85.245],
+  ["M9", 1011.080, 19.245],
+  ["M9", 1011.080, 27.245],
+  ["M9", 1011.080, 35.245],
+  ["M9", 1011.080, 69.245],
+  ["M9", 1011.080, 77.245],
+  ["M9", 1011.080, 85.245],
+  ["M9", 1061.080, 19.245],
+  ["M9", 1061.080, 27.245],
+  ["M9", 1061.080, 35.245],
+  ["M9", 1061.080, 69.245],
+  ["M9", 1061.080, 77.245],
+  ["M9", 1061.080, 85.245],
+  ["M9", 1111.080, 19.245],
+  ["M9", 1111.080, 27.245],
+  ["M9", 1111.080, 35.245],
+  ["M9", 1111.080, 69.245],
+  ["M9", 1111.080, 77.245],
+  ["M9", 1111.080, 85.245],
+  ["M9", 1161.080, 19.245],
+  ["M9", 1161.080, 27.245],
+  ["M9", 1161.080, 35.245],
+  ["M9", 1161.080, 69.245],
+  ["M9", 1161.080, 77.245],
+  ["M9", 1161.080, 85.245],
+  ["M9", 1211.080, 19.245],
+  ["M9", 1211.080, 27.245],
+  ["M9", 1211.080, 35.245],
+  ["M9", 1211.080, 69.245],
+  ["M9", 1211.080, 77.245],
+  ["M9", 1211.080, 85.245],
+  ["M9", 1261.080, 19.245],
+  ["M9", 1261.080, 27.245],
+  ["M9", 1261.080, 35.245],
+  ["M9", 1261.080, 69.245],
+  ["M9", 1261.080, 77.245],
+  ["M9", 1261.080, 85.245],
+  ["M9", 1311.080, 19.245],
+  ["M9", 1311.080, 27.245],
+  ["M9", 1311.080, 35.245],
+  ["M9", 1311.080, 69.245],
+  ["M9", 1311.080, 77.245],
+  ["M9", 1311.080, 85.245],
+  ["M9", 1361.080, 19.245],
+  ["M9", 1361.080, 27.245],
+  ["M9", 1361.080, 35.245],
+  ["M9", 1361.080, 69.245],
+  ["M9", 1361.080, 77.245],
+  ["M9", 1361.080, 85.245],
+  ["M9", 1411.080, 19.245],
+  ["M9", 1411.080, 27.245],
+  ["M9", 1411.080, 35.245],
+  ["M9", 1411.080, 69.245],
+  ["M9", 1411.080, 77.245],
+  ["M9", 1411.080, 85.245],
+]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]

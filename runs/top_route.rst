@@ -1,0 +1,147 @@
+Top: clock trees, routing and the final layout
+==============================================
+
+The top's stages after placement were first built and tried on the placed top of the three-tap lane (run 14), then
+run on the two-tap lane's routed views from synthesis to GDS (run 15). Timing is func_a with 5% derates at SS for
+setup and FF for hold, one session holding both corners. Figures up to global routing use estimated parasitics,
+those of the final layout the extraction of its routed wires.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the north centre. It feeds each lane's ``core_clk`` pin directly and the top's own registers
+through the AO22 test mux. Each lane's rx clocks go from their ports straight to the lane's pins, and the top has no
+rx register of its own, so those nets get no tree.
+
+The stock tree builder was tried first on the placed three-tap top. Over a die 15 times wider than tall it placed
+its H-tree's branch points in the lane channels and in the 4 um gap under the lanes, and its register tree came out
+16 to 17 buffers deep:
+
+.. code-block:: text
+
+   [INFO CTS-0102]  Path depth 16 - 17
+   registers 836.1 to 1049.6 ps from core_clk at SS, the SRAM groups at both ends 80 ps after the middle
+
+The trees are therefore built by ``flow/top_cts.tcl`` as binary trees in x along the strip north of the lanes, each
+node driving repeaters every 100 um toward the middle of each half:
+
+======================= ============================ ==================================================
+tree                    from                         leaves
+======================= ============================ ==================================================
+``core_clk`` to lanes   port                         one on each lane's ``core_clk`` pin, 8
+registers               test mux output              one on each stretch of 100 um or less, 16
+``scan_clk`` to lanes   port                         one on each lane's ``scan_clk`` pin, 8
+======================= ============================ ==================================================
+
+The tree builder makes only the local trees under the register leaves. Delay chains of BUFx4 ahead of the leaves,
+and one ahead of the test mux for all registers, then bring every leaf to the latest of the lanes' and the
+registers' mean arrivals. A lane counts with its pin arrival plus the middle of its view's early and late clock
+tree paths. Two passes of the balance left the leaves within about 30 ps of each other at SS on estimated parasitics.
+
+Each SRAM's clock pin is driven by a buffer of its own from the nearest register leaf, ahead of the local tree. The
+macro wants about 50 ps of hold on each of its 138 inputs. With the SRAMs on leaves of the local trees, hold repair
+after the tree inserted 5,605 buffers for 1,393 endpoints. Wired straight to the root of a local tree, the SRAMs
+still left 1,070 endpoints under the 5 ps margin, 768 of them data inputs of six SRAMs, because the unbuffered wire
+to the macro made its clock the latest. With the buffer, repair inserted 633 buffers for 310 endpoints and no SRAM
+input was among them. The SRAMs' clock then leads the engine registers by three or four buffers.
+
+Setup is repaired on the global routes, not after the tree. The placement estimate puts the eye-map to encoder nets
+(about 700 um) on an average wire of 32 ohm/um, and ``repair_timing`` spent over half an hour on 460 ps that the
+global routes, on M4 to M6, do not have. Hold is repaired after the tree with 5 ps of margin and again on the global
+routes with 15 ps.
+
+Nets and buffers must not share names. The first trees named each node's net after its buffer, and the SPEF then
+read ``clk_tree:44`` as pin 44 of instance ``clk_tree``: 435 drivers, the whole trunk among them, were left without
+parasitics and timed as ideal wires.
+
+Run 14: three-tap lane, placed views
+------------------------------------
+
+The lane's views were the placed lane's. Their arcs are written with ideal clocks, while their clock tree paths
+give 488 to 647 ps inside the lane, so a top balanced to those paths failed hold by 510 ps at every link register.
+For this run the clock tree paths in copies of the views in the build folder were set to zero. The run tested the
+stages only.
+
+Global routing first ran with the stock layer assignment. It found no overflow, but setup failed by 228 ps, and
+after repair by 163 ps, on nets that crossed the crowded middle of the strip on M2 and M3:
+
+.. code-block:: text
+
+   Net u_encoder/net17554
+    Wire capacitance: 67.0-67.0
+    u_encoder/wire17554/Y output (BUFx12f_ASAP7_75t_L) (838, 99)
+    u_encoder/_2212_/B1 input (AO22x1_ASAP7_75t_L) (747, 87)
+   M1 3 M2 226 M3 182   (um of guides)
+
+With ``-resistance_aware`` the router put long nets higher, and the same database met setup before any repair.
+
+================================ ============== =================== ==================== ===================
+figure                           clock tree     global route        global route,        final, extracted
+                                                (stock layers)      resistance aware
+================================ ============== =================== ==================== ===================
+top cells (no taps, fill)        29,292         not counted         29,865               29,865
+cell area                        3,644 um2      not counted         3,733 um2            3,733 um2
+setup WNS / TNS                  not repaired   -163.0 / -496.3 ps  met                  met
+hold WNS                         +4.7 ps        -9.6 ps             +4.9 ps              -9.1 ps (FF)
+overflow                                        0                   0
+router violations                                                                        0, 7 iterations
+run time (4 threads)             1.4 min                            14.8 min             115 min routing
+================================ ============== =================== ==================== ===================
+
+The final hold miss is on the link to lane registers (``u_link7/cfg_in_data[1]`` to ``u_lane7``), where the lanes'
+delay chains came out later than the registers once the wires were extracted. The hold margin on the global routes
+went from 5 to 15 ps after this run.
+
+Run 15: two-tap lane, routed views
+----------------------------------
+
+The top was synthesized again from the RTL that brings the lanes' scan outputs to its ``scan_out`` ports, and built
+on the views of the routed two-tap lane. The floorplan script placed the new outline without change:
+
+=============================== =======================================================
+item                            value
+=============================== =======================================================
+lane outline                    139.27 x 87.21 um
+die                             1,419.28 x 104.49 um
+lanes                           R0, 4.0 um from the south edge, pitch 147.312 um
+lane channels                   8.046 um
+strip north of the lanes        13.28 um
+top cells after placement       27,060, 3,385.1 um2 (utilization with taps and macros 77.3%)
+=============================== =======================================================
+
+The floorplan check passed on the placed top.
+
+Three things changed with the routed lane.
+
+The lane's scan flip-flops keep their SI checks against the functional clocks, so in func_a the path from
+``scan_in`` (3,000 ps after scan_clk) into each lane failed setup by 2,669 ps. The top now bounds ``scan_in`` with a
+``set_max_delay -ignore_clock_latency`` of 5,000 ps and drops setup at ``scan_out`` in func_a and func_b, as the lane
+does. The hold checks stay, and they cost buffers: after the tree 1,531 buffers stand on the 48 scan inputs' paths,
+most of them for hold, because the lanes' flip-flops take the rx clock some 300 ps after the pin.
+
+The decision outputs now carry the lane's rx insertion in its view, and the top has no rx register of its own, so
+their output delay counts from the clock at the port:
+
+.. code-block:: text
+
+   Endpoint: lane2_dec_data[51] (output port clocked by lane2_rx_clk_a)
+                       18.2   18.2   clock network delay (propagated)
+     1    3.0   25.6  469.3  487.4 ^ u_lane2/dec_data[51] (rxeq_lane)
+     1    9.9   17.9   24.7  512.2 ^ output2123/Y (BUFx12f_ASAP7_75t_L)
+                      -550.0  420.0   output external delay
+                             -94.8   slack (VIOLATED)
+
+Counted from the mean arrival at the decision registers inside the lane, as the budget is written, these outputs have
+about 200 ps to spare. The top cannot name that arrival through the lane's model, so the 520 decision outputs of
+func_a fail at the top by up to 97 ps however the top is built.
+
+In shift the lanes' core side and the top's registers take ``scan_clk`` through their test muxes. With no balance for
+``scan_clk`` the lanes' side came about 240 ps before the top's registers, and 235 hold checks from lane to link
+failed by up to 69 ps. The ``scan_clk`` tree now takes delay chains too, to the registers' arrival through the mux.
+The lanes' rx side then comes later than their core side, and the rate and reset pins failed hold in shift by 100 ps.
+Hold is therefore repaired in each mode, one session each (``flow/top_repair.tcl``, shift then func_b), after the
+func_a repair that follows the tree.
+
+``test_mode`` and ``scan_en`` cross the die to every lane. ``buffer_ports`` and ``repair_design`` both pass over
+nets that case analysis holds constant, which left slews of 1,000 ps on them. Each port now gets a buffer in global
+placement, and ``repair_design`` runs once more with the case values lifted.
