@@ -48,7 +48,7 @@ set_load 5 [all_outputs]
 set_load 3 [get_ports {lane*_afe_interp_code[*] lane*_afe_margin_phase[*] lane*_afe_margin_offset[*]}]
 set_load 8 [get_ports {lane*_dec_data[*] lane*_dec_valid lane*_rx_clk_out}]
 
-# laneN_rx_clk_b: AFE at the pins, decisions from the mean clock arrival
+# laneN_rx_clk_b: AFE at the pins, decisions against the forwarded clock
 source /opt/signoff/sdc.tcl
 foreach lane $lanes {
   set afe_inputs [get_ports [list lane${lane}_afe_sample* lane${lane}_afe_margin\[*\]]]
@@ -59,10 +59,12 @@ foreach lane $lanes {
   set_output_delay -clock lane${lane}_rx_clk_b -max 800 $afe_outputs
   set_output_delay -clock lane${lane}_rx_clk_b -min 0 $afe_outputs
 
+  # the decisions leave with laneN_rx_clk_out, whose edge at the lane's pin stands for the mean clock arrival at the
+  # decision registers, and the transmit side captures them on its next edge. the lane's timing model cannot name
+  # that arrival, so the forwarded clock at the die edge is their reference.
   set decisions [get_ports [list lane${lane}_dec_data* lane${lane}_dec_valid]]
-  set rx_outside [at_mean_arrival lane${lane}_rx_clk_b]
-  set_output_delay {*}$rx_outside -max 1100 $decisions
-  set_output_delay {*}$rx_outside -min 0 $decisions
+  set_output_delay -clock lane${lane}_rx_clk_out -max 1100 $decisions
+  set_output_delay -clock lane${lane}_rx_clk_out -min 0 $decisions
 }
 
 # core_clk: management stream

@@ -98,4 +98,16 @@ The decisions with adaptation running are checked only against the model's vecto
 that the model shares would pass. The CDC latency of the configuration link is not fixed by the specification, so the
 reset runs accept either an error or a normal response inside a window around each reset edge. The cases are generated
 for ``FFE_TAPS`` = 2, the built value. Acquisition of timing recovery from other starting phases was run in the model
-alone (runs/lane_ffe_taps.rst), not in a testbench.
+alone (runs/lane_ffe_taps.rst), not in a testbench. The lane's bench never drives an adaptation accumulator
+into its clamps (10 branches of ``rxeq_adaptation``), and never reaches the interpolator integrator's lower clamp,
+the register access state machine's default state, a restart that the sequencer takes outside a rate switch, or the
+reset synchronizers' test_mode bypass. These are the misses in the lane's coverage figure (``signoff run --only
+coverage``: 761 of 787 lines, 388 of 403 branches).
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``a424521``, its last change, which brought the lanes' scan outputs to the
+top's ports. Scan flip-flops, chains, clock trees and buffers are added by the flow and change no RTL file. From the
+freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in
+the run record that calls for it, and CI measures coverage at both levels (at least 90% of lines and branches).

@@ -1,5 +1,5 @@
 source flow/platform.tcl
-read_db $::env(LEVEL_DIR)/2_floorplan.odb
+read_db $::env(LEVEL_DIR)/2_1_scan_replace.odb
 
 # supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

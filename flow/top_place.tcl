@@ -1,5 +1,5 @@
 source flow/platform.tcl
-read_db $::env(LEVEL_DIR)/4_1_global_place.odb
+read_db $::env(LEVEL_DIR)/4_2_scan_stitch.odb
 read_sdc constraints/rxeq_top_func_a.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE)

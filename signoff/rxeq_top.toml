@@ -399,64 +399,64 @@ reason = "scan flip-flops are swapped in and stitched by placement after synthes
 
 [[coverage.exclude]]
 module = "rxeq_sync"
-reason = "covered at its own level by the lane's bench, where lines and branches pass 90%"
+reason = "shared with the lane and run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
 
 [[coverage.exclude]]
 module = "rxeq_reset_sync"
-reason = "covered at its own level by the lane's bench, where lines and branches pass 90%"
+reason = "shared with the lane and run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
 
 [[coverage.exclude]]
 module = "rxeq_async_fifo"
-reason = "covered at its own level by the lane's bench, where lines and branches pass 90%"
+reason = "a lane module, run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
 
 [[coverage.exclude]]
 module = "rxeq_config_endpoint"
-reason = "covered at its own level by the lane's bench, where lines and branches pass 90%"
+reason = "a lane module, run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
 
 [[coverage.exclude]]
 module = "rxeq_ffe_column"
-reason = "covered at its own level by the lane's bench, where lines and branches pass 90%"
+reason = "a lane module, run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
 
 [[coverage.exclude]]
 module = "rxeq_slicer_column"
-reason = "covered at its own level by the lane's bench, where lines and branches pass 90%"
+reason = "a lane module, run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
 
 [[coverage.exclude]]
 module = "rxeq_prefix_resolve"
-reason = "covered at its own level by the lane's bench, where lines and branches pass 90%"
+reason = "a lane module, run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
 
 [[coverage.exclude]]
 module = "rxeq_word_select"
-reason = "covered at its own level by the lane's bench, where lines and branches pass 90%"
+reason = "a lane module, run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
 
 [[coverage.exclude]]
 module = "rxeq_slicer_group"
-reason = "covered at its own level by the lane's bench, where lines and branches pass 90%"
+reason = "a lane module, run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
 
 [[coverage.exclude]]
 module = "rxeq_datapath"
-reason = "covered at its own level by the lane's bench, where lines and branches pass 90%"
+reason = "a lane module, run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
 
 [[coverage.exclude]]
 module = "rxeq_rate_sequencer"
-reason = "covered at its own level by the lane's bench, where lines and branches pass 90%"
+reason = "a lane module, run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
 
 [[coverage.exclude]]
 module = "rxeq_error_sign"
-reason = "covered at its own level by the lane's bench, where lines and branches pass 90%"
+reason = "a lane module, run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
 
 [[coverage.exclude]]
 module = "rxeq_adaptation"
-reason = "covered at its own level by the lane's bench, where lines and branches pass 90%"
+reason = "a lane module, run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
 
 [[coverage.exclude]]
 module = "rxeq_timing_recovery"
-reason = "covered at its own level by the lane's bench, where lines and branches pass 90%"
+reason = "a lane module, run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
 
 [[coverage.exclude]]
 module = "rxeq_margining"
-reason = "covered at its own level by the lane's bench, where lines and branches pass 90%"
+reason = "a lane module, run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
 
 [[coverage.exclude]]
 module = "rxeq_lane_registers"
-reason = "covered at its own level by the lane's bench, where lines and branches pass 90%"
+reason = "a lane module, run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
