@@ -87,15 +87,15 @@ set_max_delay -ignore_clock_latency 1100 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports {lane*_rx_rst_n core_rst_n}]
 
 # scan_clk: scan ports
-# the tester drives the scan ports on scan_clk in every mode. in this mode they reach only the lanes' scan inputs,
-# which scan_en deselects.
+# the tester drives the scan ports on scan_clk in every mode. in this mode they reach only scan inputs, the lanes'
+# and those of the top's own chains on bits 51 to 48, which scan_en deselects.
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 3000 [get_ports scan_in*]
 set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
-# the lanes' scan flip-flops keep their SI checks in every mode, but nothing shifts while scan_en is 0, and the
+# the scan flip-flops keep their SI checks in every mode, but nothing shifts while scan_en is 0, and the
 # tester's 3000 ps has no capturing edge in this mode's clocks. bound scan_in's paths to half a scan_clk period
 # instead, drop setup at scan_out, and keep the hold checks of both.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_in*]

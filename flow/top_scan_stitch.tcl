@@ -51,21 +51,20 @@ proc inner_net {name} {
   return [[$buffer findITerm Y] getNet]
 }
 
-# U-shaped order through one slice: down its west half and up its east half, in bands that alternate direction
-proc slice_order {flops} {
-  set band [expr {round(2.7 * $::dbu)}]
-  set half [expr {[llength $flops] / 2}]
+# snake through one slice in columns 2 um wide, down and up in turn. the top's flip-flops lie in the strip over the
+# lanes, the channels between them and the engines at both ends, so the lane's U of rows would cross a lane on every
+# band and take four times the wire.
+proc column_order {flops} {
+  set width [expr {round(2.0 * $::dbu)}]
+  set columns {}
+  foreach flop $flops {
+    dict lappend columns [expr {[lindex $flop 1] / $width}] $flop
+  }
   set order {}
-  foreach part [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] direction {-decreasing -increasing} {
-    set rows {}
-    foreach flop [lsort -integer $direction -index 2 $part] {
-      dict lappend rows [expr {[lindex $flop 2] / $band}] $flop
-    }
-    set east 0
-    dict for {row members} $rows {
-      lappend order {*}[lsort -integer [expr {$east ? "-decreasing" : "-increasing"}] -index 1 $members]
-      set east [expr {!$east}]
-    }
+  set up 0
+  foreach column [lsort -integer [dict keys $columns]] {
+    lappend order {*}[lsort -integer [expr {$up ? "-increasing" : "-decreasing"}] -index 2 [dict get $columns $column]]
+    set up [expr {!$up}]
   }
   return $order
 }
@@ -107,7 +106,7 @@ if {$total > 4000} { error "scan stitch: $total flip-flops do not fit four chain
 set lane_file [open $::env(LANE_CHAINS)]
 set lane_chains [split [read $lane_file] \n]
 close $lane_file
-if {[llength [lsearch -all -regexp $lane_chains {^chain }]] != 6} { error "scan stitch: $::env(LANE_CHAINS) lists no six chains" }
+if {[llength [lsearch -all -regexp $lane_chains {^chain }]] != 6} { error "scan stitch: $::env(LANE_CHAINS) does not list six chains" }
 set list [open $::env(LEVEL_DIR)/scan_chains.txt w]
 for {set lane 0} {$lane < 8} {incr lane} {
   foreach line $lane_chains {
@@ -128,7 +127,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set bit [expr {48 + $chain}]
   set first [expr {$chain * [llength $flops] / 4}]
   set last [expr {($chain + 1) * [llength $flops] / 4 - 1}]
-  set order [lmap flop [slice_order [lrange $flops $first $last]] { lindex $flop 0 }]
+  set order [lmap flop [column_order [lrange $flops $first $last]] { lindex $flop 0 }]
 
   foreach name [lsearch -all -inline -regexp [lmap inst $order { $inst getName }] {_sync/stage1}] {
     set position [lsearch -exact [lmap inst $order { $inst getName }] $name]

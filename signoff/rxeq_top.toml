@@ -397,6 +397,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by placement after synthesis"
 
+# clock domain crossings
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func_a", "func_b"]
+reason = "The last flip-flop of each scan chain drives scan_out, which the tester reads on scan_clk in shift alone. In the functional modes the port carries no data."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.caught"]
+reason = "core_rst_n is asynchronous. The reset block's catch flip-flop takes it, and two stages on core_clk synchronize assertion and release."
+
 [[coverage.exclude]]
 module = "rxeq_sync"
 reason = "shared with the lane and run by the lane's bench at its own level, where the lane passes 90% of lines and branches as a whole"
