@@ -22,6 +22,20 @@ ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 OPENROAD = mkdir -p $(1) && $(4) LEVEL_DIR=$(1) openroad -no_init -exit -threads $(NUM_CORES) $(2) \
 	2>&1 | tee $(1)/$(3).log; test $${PIPESTATUS[0]} -eq 0
 
+# content stamps: a stage reruns when a source's content changes, not its date
+# a new stamp takes its source's date, so a build made before the stamps existed is judged by dates once. the
+# recipe carries + so that make -n and -q read the stamps as a real run does. make -n still lists only the first
+# stage of a chain to be redone, because each stage's rule calls make again.
+STAMPS ?= build/stamps
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(STAMPS)/%.md5: % FORCE
+	+@mkdir -p $(@D); if [ ! -f $@ ]; then md5sum $< > $@ && touch -r $< $@; \
+	elif ! md5sum $< | cmp -s - $@; then md5sum $< > $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 LANE_RTL ?= $(shell jq -r '.files[]' designs/rxeq_lane.json)
 TOP_RTL ?= $(shell jq -r '.files[]' designs/rxeq_top.json)
 
@@ -32,7 +46,7 @@ TOP_RTL ?= $(shell jq -r '.files[]' designs/rxeq_top.json)
 lane: $(LANE)/6_final.gds
 
 # lane synthesis
-$(LANE)/1_synth.v: $(LANE_RTL) flow/rxeq_lane.mk
+$(LANE)/1_synth.v: $(call stamp,$(LANE_RTL) flow/rxeq_lane.mk)
 	$(MAKE) lane-synth
 
 lane-synth:
@@ -44,22 +58,23 @@ lane-synth:
 	cp $(call ORFS_RESULTS,rxeq_lane)/1_2_yosys.v $(LANE)/1_synth.v
 
 # lane floorplan, power grid and placement, each from the previous stage's database
-$(LANE)/2_floorplan.odb: $(LANE)/1_synth.v flow/lane_floorplan.tcl flow/platform.tcl
+$(LANE)/2_floorplan.odb: $(LANE)/1_synth.v $(call stamp,flow/lane_floorplan.tcl flow/platform.tcl)
 	$(MAKE) lane-floorplan
 
-$(LANE)/2_1_scan_replace.odb: $(LANE)/2_floorplan.odb flow/lane_scan_replace.tcl
+$(LANE)/2_1_scan_replace.odb: $(LANE)/2_floorplan.odb $(call stamp,flow/lane_scan_replace.tcl)
 	$(MAKE) lane-scan-replace
 
-$(LANE)/3_pdn.odb: $(LANE)/2_1_scan_replace.odb flow/lane_pdn.tcl
+$(LANE)/3_pdn.odb: $(LANE)/2_1_scan_replace.odb $(call stamp,flow/lane_pdn.tcl)
 	$(MAKE) lane-pdn
 
-$(LANE)/4_1_global_place.odb: $(LANE)/3_pdn.odb flow/lane_global_place.tcl constraints/rxeq_lane_func_a.sdc
+$(LANE)/4_1_global_place.odb: $(LANE)/3_pdn.odb \
+	$(call stamp,flow/lane_global_place.tcl constraints/rxeq_lane_func_a.sdc)
 	$(MAKE) lane-global-place
 
-$(LANE)/4_2_scan_stitch.odb: $(LANE)/4_1_global_place.odb flow/lane_scan_stitch.tcl
+$(LANE)/4_2_scan_stitch.odb: $(LANE)/4_1_global_place.odb $(call stamp,flow/lane_scan_stitch.tcl)
 	$(MAKE) lane-scan-stitch
 
-$(LANE)/4_place.odb: $(LANE)/4_2_scan_stitch.odb flow/lane_place.tcl
+$(LANE)/4_place.odb: $(LANE)/4_2_scan_stitch.odb $(call stamp,flow/lane_place.tcl)
 	$(MAKE) lane-place
 
 lane-floorplan: $(LANE)/1_synth.v
@@ -82,11 +97,13 @@ lane-place: $(LANE)/4_2_scan_stitch.odb
 	$(call OPENROAD,$(LANE),flow/lane_place.tcl,4_place)
 
 # clock trees and timing repair against them
-$(LANE)/5_1_cts.odb: $(LANE)/4_place.odb flow/lane_cts.tcl flow/lane_corners.tcl constraints/rxeq_lane_func_a.sdc
+$(LANE)/5_1_cts.odb: $(LANE)/4_place.odb \
+	$(call stamp,flow/lane_cts.tcl flow/lane_corners.tcl constraints/rxeq_lane_func_a.sdc)
 	$(MAKE) lane-cts
 
 # then shift and func_b, one mode a session, and func_a again for what those repairs moved
-$(LANE)/5_cts.odb: $(LANE)/5_1_cts.odb flow/lane_repair.tcl $(foreach mode,$(MODES),constraints/rxeq_lane_$(mode).sdc)
+$(LANE)/5_cts.odb: $(LANE)/5_1_cts.odb \
+	$(call stamp,flow/lane_repair.tcl $(foreach mode,$(MODES),constraints/rxeq_lane_$(mode).sdc))
 	$(MAKE) lane-repair
 
 lane-cts: $(LANE)/4_place.odb
@@ -99,13 +116,13 @@ lane-repair: $(LANE)/5_1_cts.odb
 	$(call OPENROAD,$(LANE),flow/lane_repair.tcl,5_cts,MODE=func_a SOURCE=5_3_repair_func_b RESULT=5_cts)
 
 # global route with repair, detailed route, fill and the final database, netlist, DEF and SPEF
-$(LANE)/6_1_global_route.odb: $(LANE)/5_cts.odb flow/lane_global_route.tcl
+$(LANE)/6_1_global_route.odb: $(LANE)/5_cts.odb $(call stamp,flow/lane_global_route.tcl)
 	$(MAKE) lane-global-route
 
-$(LANE)/6_2_route.odb: $(LANE)/6_1_global_route.odb flow/lane_route.tcl
+$(LANE)/6_2_route.odb: $(LANE)/6_1_global_route.odb $(call stamp,flow/lane_route.tcl)
 	$(MAKE) lane-route
 
-$(LANE)/6_final.odb: $(LANE)/6_2_route.odb flow/lane_final.tcl
+$(addprefix $(LANE)/6_final.,odb def v spef) &: $(LANE)/6_2_route.odb $(call stamp,flow/lane_final.tcl)
 	$(MAKE) lane-final
 
 lane-global-route: $(LANE)/5_cts.odb
@@ -120,7 +137,7 @@ lane-final: $(LANE)/6_2_route.odb
 # GDS by KLayout from the final DEF, with the LEF paths of its technology file counted from the DEF's folder
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
-$(LANE)/6_final.gds: $(LANE)/6_final.odb flow/lane_gds_vias.py
+$(LANE)/6_final.gds: $(LANE)/6_final.odb $(call stamp,flow/lane_gds_vias.py)
 	$$PYTHON_EXE $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 		--output $(LANE)/klayout.lyt --reference-dir $(LANE) \
 		--lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -173,7 +190,7 @@ LANE_VIEWS := $(LANE)/views/rxeq_lane.lef $(foreach corner,ss tt ff,$(LANE)/view
 
 lane: $(LANE_VIEWS)
 
-$(LANE_VIEWS) &: $(LANE)/6_final.odb flow/lane_abstract.tcl flow/merge_model.py
+$(LANE_VIEWS) &: $(LANE)/6_final.odb $(call stamp,flow/lane_abstract.tcl flow/merge_model.py)
 	$(MAKE) lane-abstract
 
 lane-abstract: $(LANE)/6_final.odb
@@ -189,7 +206,7 @@ lane-abstract: $(LANE)/6_final.odb
 
 top: $(TOP)/6_final.gds
 
-$(TOP)/1_synth.v: $(TOP_RTL) flow/rxeq_top.mk $(LANE_VIEWS)
+$(TOP)/1_synth.v: $(LANE_VIEWS) $(call stamp,$(TOP_RTL) flow/rxeq_top.mk)
 	$(MAKE) top-synth
 
 top-synth: $(LANE_VIEWS)
@@ -209,16 +226,16 @@ TOP_MACROS = MACRO_LEF="$(TOP_LANE_VIEWS)/rxeq_lane.lef $(SRAM_LEF)" \
 	MACRO_LIB_TT="$(TOP_LANE_VIEWS)/rxeq_lane_tt.lib $(SRAM_LIB)" \
 	MACRO_LIB_FF="$(TOP_LANE_VIEWS)/rxeq_lane_ff.lib $(SRAM_LIB)"
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v flow/top_floorplan.tcl flow/platform.tcl
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(call stamp,flow/top_floorplan.tcl flow/platform.tcl)
 	$(MAKE) top-floorplan
 
-$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/top_pdn.tcl
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call stamp,flow/top_pdn.tcl)
 	$(MAKE) top-pdn
 
-$(TOP)/4_1_global_place.odb: $(TOP)/3_pdn.odb flow/top_global_place.tcl constraints/rxeq_top_func_a.sdc
+$(TOP)/4_1_global_place.odb: $(TOP)/3_pdn.odb $(call stamp,flow/top_global_place.tcl constraints/rxeq_top_func_a.sdc)
 	$(MAKE) top-global-place
 
-$(TOP)/4_place.odb: $(TOP)/4_1_global_place.odb flow/top_place.tcl
+$(TOP)/4_place.odb: $(TOP)/4_1_global_place.odb $(call stamp,flow/top_place.tcl)
 	$(MAKE) top-place
 
 top-floorplan: $(TOP)/1_synth.v
@@ -234,20 +251,21 @@ top-place: $(TOP)/4_1_global_place.odb
 	$(call OPENROAD,$(TOP),flow/top_place.tcl,4_place,$(TOP_MACROS))
 
 # top clock tree, global and detailed routing, fill and final views, each from the previous stage's database
-$(TOP)/5_1_cts.odb: $(TOP)/4_place.odb flow/top_cts.tcl flow/top_corners.tcl
+$(TOP)/5_1_cts.odb: $(TOP)/4_place.odb $(call stamp,flow/top_cts.tcl flow/top_corners.tcl)
 	$(MAKE) top-cts
 
 # then hold in shift and func_b, one mode a session
-$(TOP)/5_cts.odb: $(TOP)/5_1_cts.odb flow/top_repair.tcl constraints/rxeq_top_shift.sdc constraints/rxeq_top_func_b.sdc
+$(TOP)/5_cts.odb: $(TOP)/5_1_cts.odb \
+	$(call stamp,flow/top_repair.tcl constraints/rxeq_top_shift.sdc constraints/rxeq_top_func_b.sdc)
 	$(MAKE) top-repair
 
-$(TOP)/6_1_global_route.odb: $(TOP)/5_cts.odb flow/top_global_route.tcl
+$(TOP)/6_1_global_route.odb: $(TOP)/5_cts.odb $(call stamp,flow/top_global_route.tcl)
 	$(MAKE) top-global-route
 
-$(TOP)/6_2_route.odb: $(TOP)/6_1_global_route.odb flow/top_route.tcl
+$(TOP)/6_2_route.odb: $(TOP)/6_1_global_route.odb $(call stamp,flow/top_route.tcl)
 	$(MAKE) top-route
 
-$(TOP)/6_final.odb: $(TOP)/6_2_route.odb flow/top_final.tcl
+$(addprefix $(TOP)/6_final.,odb def v spef) &: $(TOP)/6_2_route.odb $(call stamp,flow/top_final.tcl)
 	$(MAKE) top-final
 
 top-cts: $(TOP)/4_place.odb
@@ -304,6 +322,36 @@ top-picture: $(TOP)/4_place.odb
 top-check-floorplan: $(TOP)/4_place.odb
 	$(call OPENROAD,$(TOP),scripts/check_floorplan.tcl,check_floorplan,LEVEL=rxeq_top STAGE=placed \
 		DB=$(TOP)/4_place.odb)
+
+# hand-off views of both levels, each file named by its level
+VIEWS ?= build/views
+LANE_HANDOFF := $(LANE)/6_final.gds $(LANE_VIEWS) $(LANE)/6_final.v $(LANE)/6_final.spef
+TOP_HANDOFF := $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef
+HANDOFF_SDC := $(foreach level,rxeq_lane rxeq_top,$(foreach mode,$(MODES),constraints/$(level)_$(mode).sdc))
+
+.PHONY: views signoff
+
+views: $(VIEWS)/README.txt
+
+$(VIEWS)/README.txt: $(LANE_HANDOFF) $(TOP_HANDOFF) $(call stamp,$(HANDOFF_SDC))
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	echo "Hand-off views of Whanganui-RXEQ from commit $$(git describe --always --dirty=' with local changes')." \
+		> $@.new
+	printf '\n%-22s %s\n' file source >> $@.new
+	for source in $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_SDC); do \
+		name=$$(basename $$source); \
+		[[ $$name == 6_final.* ]] && name=$$(basename $$(dirname $$source))$${name#6_final}; \
+		cp $$source $(VIEWS)/$$name || exit 1; \
+		printf '%-22s %s\n' $$name $$source >> $@.new; \
+	done
+	mv $@.new $@
+
+# both levels to GDS, signoff at each level and every own check, with one result line each
+# the whole run takes hours. with --record, signoff rewrites runs/signoff.csv, which must then be committed.
+SIGNOFF_RECORD ?= 1
+
+signoff:
+	RECORD=$(SIGNOFF_RECORD) scripts/signoff_all.sh $(OWN_CHECKS) check-faults
 
 include mk/checks.mk
 include mk/ci.mk

@@ -17,7 +17,9 @@ TOP_CHAINS ?= none
 	check-clock-tree-lane check-clock-tree-top check-flat-timing check-faults check-reset-x-fault \
 	check-scan-shift-fault check-rate-switch-fault check-slvt-fault check-clock-tree-fault check-flat-timing-fault
 
-checks: check-reset-x check-scan-shift check-rate-switch check-slvt check-clock-tree check-flat-timing
+OWN_CHECKS := check-reset-x check-scan-shift check-rate-switch check-slvt check-clock-tree check-flat-timing
+
+checks: $(OWN_CHECKS)
 
 # four-state reset run of each level's RTL
 check-reset-x: check-reset-x-lane check-reset-x-top
@@ -67,8 +69,7 @@ check-flat-timing:
 	NUM_CORES=$(CHECK_THREADS) scripts/check_flat_timing.sh $(TOP_NETLIST) $(LANE_NETLIST) $(TOP_SPEF) $(LANE_SPEF)
 
 # each check on a damaged copy of its input, which it must fail
-check-faults: check-reset-x-fault check-scan-shift-fault check-rate-switch-fault check-slvt-fault \
-	check-clock-tree-fault check-flat-timing-fault
+check-faults: $(addsuffix -fault,$(OWN_CHECKS))
 
 check-reset-x-fault:
 	rm -rf $(CHECKS)/faults/reset_x && mkdir -p $(CHECKS)/faults/reset_x && cp -r rtl $(CHECKS)/faults/reset_x/
