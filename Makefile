@@ -201,8 +201,8 @@ lane-abstract: $(LANE)/6_final.odb
 
 # top synthesis, with the lane and the SRAM as macros
 # the lane's own RTL stays out, or its parameter would be passed to the Liberty cell that stands in for it.
-.PHONY: top top-synth top-floorplan top-pdn top-global-place top-place top-timing top-picture \
-	top-check-floorplan top-cts top-repair top-global-route top-route top-final top-gds top-bumps
+.PHONY: top top-synth top-floorplan top-scan-replace top-pdn top-global-place top-scan-stitch top-place top-timing \
+	top-picture top-check-floorplan top-cts top-repair top-global-route top-route top-final top-gds top-bumps
 
 top: $(TOP)/6_final.gds
 
@@ -229,25 +229,38 @@ TOP_MACROS = MACRO_LEF="$(TOP_LANE_VIEWS)/rxeq_lane.lef $(SRAM_LEF)" \
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(call stamp,flow/top_floorplan.tcl flow/platform.tcl)
 	$(MAKE) top-floorplan
 
-$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call stamp,flow/top_pdn.tcl)
+$(TOP)/2_1_scan_replace.odb: $(TOP)/2_floorplan.odb $(call stamp,flow/top_scan_replace.tcl)
+	$(MAKE) top-scan-replace
+
+$(TOP)/3_pdn.odb: $(TOP)/2_1_scan_replace.odb $(call stamp,flow/top_pdn.tcl)
 	$(MAKE) top-pdn
 
 $(TOP)/4_1_global_place.odb: $(TOP)/3_pdn.odb $(call stamp,flow/top_global_place.tcl constraints/rxeq_top_func_a.sdc)
 	$(MAKE) top-global-place
 
-$(TOP)/4_place.odb: $(TOP)/4_1_global_place.odb $(call stamp,flow/top_place.tcl)
+# the top's own four chains, and the lanes' chains from the lane's list for the shift check
+$(TOP)/4_2_scan_stitch.odb: $(TOP)/4_1_global_place.odb $(LANE)/scan_chains.txt $(call stamp,flow/top_scan_stitch.tcl)
+	$(MAKE) top-scan-stitch
+
+$(TOP)/4_place.odb: $(TOP)/4_2_scan_stitch.odb $(call stamp,flow/top_place.tcl)
 	$(MAKE) top-place
 
 top-floorplan: $(TOP)/1_synth.v
 	$(call OPENROAD,$(TOP),flow/top_floorplan.tcl,2_floorplan,$(TOP_MACROS))
 
-top-pdn: $(TOP)/2_floorplan.odb
+top-scan-replace: $(TOP)/2_floorplan.odb
+	$(call OPENROAD,$(TOP),flow/top_scan_replace.tcl,2_1_scan_replace,$(TOP_MACROS))
+
+top-pdn: $(TOP)/2_1_scan_replace.odb
 	$(call OPENROAD,$(TOP),flow/top_pdn.tcl,3_pdn,$(TOP_MACROS))
 
 top-global-place: $(TOP)/3_pdn.odb
 	$(call OPENROAD,$(TOP),flow/top_global_place.tcl,4_1_global_place,$(TOP_MACROS))
 
-top-place: $(TOP)/4_1_global_place.odb
+top-scan-stitch: $(TOP)/4_1_global_place.odb
+	$(call OPENROAD,$(TOP),flow/top_scan_stitch.tcl,4_2_scan_stitch,LANE_CHAINS=$(LANE)/scan_chains.txt $(TOP_MACROS))
+
+top-place: $(TOP)/4_2_scan_stitch.odb
 	$(call OPENROAD,$(TOP),flow/top_place.tcl,4_place,$(TOP_MACROS))
 
 # top clock tree, global and detailed routing, fill and final views, each from the previous stage's database

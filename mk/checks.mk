@@ -10,7 +10,7 @@ LANE_SPEF ?= $(LANE)/6_final.spef
 LANE_CHAINS ?= $(LANE)/scan_chains.txt
 TOP_NETLIST ?= $(TOP)/6_final.v
 TOP_SPEF ?= $(TOP)/6_final.spef
-TOP_CHAINS ?= none
+TOP_CHAINS ?= $(TOP)/scan_chains.txt
 
 .PHONY: checks check-reset-x check-reset-x-lane check-reset-x-top check-scan-shift check-scan-shift-lane \
 	check-scan-shift-top check-rate-switch check-slvt check-slvt-lane check-slvt-top check-clock-tree \
