@@ -364,7 +364,7 @@ $(VIEWS)/README.txt: $(LANE_HANDOFF) $(TOP_HANDOFF) $(call stamp,$(HANDOFF_SDC))
 SIGNOFF_RECORD ?= 1
 
 signoff:
-	RECORD=$(SIGNOFF_RECORD) scripts/signoff_all.sh $(OWN_CHECKS) check-faults
+	RECORD=$(SIGNOFF_RECORD) scripts/signoff_all.sh $(OWN_CHECKS) lane-check-floorplan top-check-floorplan check-faults
 
 include mk/checks.mk
 include mk/ci.mk

@@ -1,8 +1,8 @@
 Top: clock trees, routing and the final layout
 ==============================================
 
-The top's stages after placement were first built and tried on the placed top of the three-tap lane (run 14), then
-run on the two-tap lane's routed views from synthesis to GDS (run 15). Timing is func_a with 5% derates at SS for
+The top's stages after placement were first built and tried on the placed top of the three-tap lane (run 15), then
+run on the two-tap lane's routed views from synthesis (run 16). Timing is func_a with 5% derates at SS for
 setup and FF for hold, one session holding both corners. Figures up to global routing use estimated parasitics,
 those of the final layout the extraction of its routed wires.
 
@@ -54,7 +54,7 @@ Nets and buffers must not share names. The first trees named each node's net aft
 read ``clk_tree:44`` as pin 44 of instance ``clk_tree``: 435 drivers, the whole trunk among them, were left without
 parasitics and timed as ideal wires.
 
-Run 14: three-tap lane, placed views
+Run 15: three-tap lane, placed views
 ------------------------------------
 
 The lane's views were the placed lane's. Their arcs are written with ideal clocks, while their clock tree paths
@@ -92,7 +92,7 @@ The final hold miss is on the link to lane registers (``u_link7/cfg_in_data[1]``
 delay chains came out later than the registers once the wires were extracted. The hold margin on the global routes
 went from 5 to 15 ps after this run.
 
-Run 15: two-tap lane, routed views
+Run 16: two-tap lane, routed views
 ----------------------------------
 
 The top was synthesized again from the RTL that brings the lanes' scan outputs to its ``scan_out`` ports, and built
@@ -145,3 +145,6 @@ func_a repair that follows the tree.
 ``test_mode`` and ``scan_en`` cross the die to every lane. ``buffer_ports`` and ``repair_design`` both pass over
 nets that case analysis holds constant, which left slews of 1,000 ps on them. Each port now gets a buffer in global
 placement, and ``repair_design`` runs once more with the case values lifted.
+
+Run 16 recorded no figures past placement, and its build folder did not survive into the next session. Run 18
+rebuilt the top from synthesis with these fixes.

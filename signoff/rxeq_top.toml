@@ -372,6 +372,25 @@ lef = "build/flow/rxeq_lane/views/rxeq_lane.lef"
 gds = "build/flow/rxeq_lane/6_final.gds"
 lib = { slow = "build/flow/rxeq_lane/views/rxeq_lane_ss.lib", typical = "build/flow/rxeq_lane/views/rxeq_lane_tt.lib", fast = "build/flow/rxeq_lane/views/rxeq_lane_ff.lib" }
 
+# forwarded clocks, the decisions' reference at the die edge, with the period and uncertainties of their master
+[[timing.clock]]
+name = "lane*_rx_clk_out"
+modes = ["func_a"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "lane*_rx_clk_out"
+modes = ["func_b"]
+period_ns = 2.0
+uncertainty_ns = [0.010, 0.060]
+
+[[timing.clock]]
+name = "lane*_rx_clk_out"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
 # scan ports carry the tester's budget in the functional modes too, where they reach the lanes' chains
 [[timing.port]]
 name = "scan_*"
