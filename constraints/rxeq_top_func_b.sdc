@@ -25,9 +25,10 @@ set_disable_timing -from scan_clk [get_cells u_lane*]
 set_disable_timing -from B1 -to Y [get_cells u_core_clock_mux/u_mux]
 
 # forwarded clocks
+# each follows its master through the lane's clock buffers alone, not through the switch's enable registers.
 foreach lane $lanes {
   create_generated_clock -name lane${lane}_rx_clk_out -source [get_ports lane${lane}_rx_clk_b] \
-    -master_clock lane${lane}_rx_clk_b -divide_by 1 [get_ports lane${lane}_rx_clk_out]
+    -master_clock lane${lane}_rx_clk_b -divide_by 1 -combinational [get_ports lane${lane}_rx_clk_out]
 }
 set_clock_uncertainty -setup 60 [get_clocks lane*_rx_clk_out]
 set_clock_uncertainty -hold 10 [get_clocks lane*_rx_clk_out]

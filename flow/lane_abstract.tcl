@@ -13,6 +13,9 @@ create_clock -name rx_clk_b -period 2000 [get_ports rx_clk_b]
 create_clock -name core_clk -period 2000 [get_ports core_clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_propagated_clock [all_clocks]
+# the switch's synchronizers change its enables only while their clock is low, so no edge at the switch output comes
+# through them. left in, they would give the forwarded clock a second arc from the falling edge.
+set_disable_timing [get_cells u_clock_switch/u_sync_*]
 read_spef $::env(LEVEL_DIR)/$::env(ABSTRACT_SOURCE).spef
 file mkdir $::env(LEVEL_DIR)/views
 set model $::env(LEVEL_DIR)/views/rxeq_lane_[string tolower $corner]
@@ -22,7 +25,7 @@ write_timing_model -library_name rxeq_lane_$corner -cell_name rxeq_lane ${model}
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 write_timing_model -library_name rxeq_lane_$corner -cell_name rxeq_lane ${model}_shift.lib
-exec python3 flow/merge_model.py ${model}_functional.lib ${model}_shift.lib scan_clk ${model}.lib
+exec python3 flow/merge_model.py ${model}_functional.lib ${model}_shift.lib scan_clk rx_clk_out ${model}.lib
 
 # abstract, once: M1 to M4 closed, M5 closed but for the pin rows, M6 closed but for the top's bands and the straps
 if {$corner ne "SS"} { exit }

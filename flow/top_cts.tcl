@@ -330,8 +330,7 @@ global_connect
 # hold repair against the built tree
 # setup waits for the global routes. the placement estimate puts the long eye-map and encoder nets on an average
 # wire of 32 ohm/um, where repair_timing chased 460 ps that the routed nets, on M4 to M6, do not have.
-set ::clock_tree_built 1
-read_sdc constraints/rxeq_top_func_a.sdc
+read_constraints func_a
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 5
 detailed_placement

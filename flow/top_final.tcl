@@ -1,7 +1,6 @@
 source flow/top_corners.tcl
 read_db $::env(LEVEL_DIR)/6_2_route.odb
-set ::clock_tree_built 1
-read_sdc constraints/rxeq_top_func_a.sdc
+read_constraints func_a
 
 # every row filled, after routing, with fillers alone: decap cells would need their M1 clear of the routes
 filler_placement "FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt"

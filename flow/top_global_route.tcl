@@ -1,7 +1,6 @@
 source flow/top_corners.tcl
 read_db $::env(LEVEL_DIR)/5_cts.odb
-set ::clock_tree_built 1
-read_sdc constraints/rxeq_top_func_a.sdc
+read_constraints func_a
 source $platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE)
 

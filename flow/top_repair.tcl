@@ -8,8 +8,7 @@ set_dont_use $::env(DONT_USE)
 # count from a register's clock pin. in shift the lanes' rx side takes scan_clk through its own switch, later than
 # the core side that the trees balance to, so the rate and reset pins need delay there. setup waits for the global
 # routes, as after the tree.
-set ::clock_tree_built 1
-read_sdc constraints/rxeq_top_$::env(MODE).sdc
+read_constraints $::env(MODE)
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 5
 detailed_placement

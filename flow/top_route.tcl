@@ -1,7 +1,6 @@
 source flow/top_corners.tcl
 read_db $::env(LEVEL_DIR)/6_1_global_route.odb
-set ::clock_tree_built 1
-read_sdc constraints/rxeq_top_func_a.sdc
+read_constraints func_a
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $::env(LEVEL_DIR)/6_2_route_drc.rpt \
