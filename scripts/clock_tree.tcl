@@ -107,6 +107,10 @@ proc report_tree {name port_name sinks insertion_limit skew_limit} {
   return [list $insertion $skew]
 }
 
+# the timing graph is built by a first timing report. in shift nothing had built it before the first arrival was
+# read, and openroad crashed on the routed lane.
+report_worst_slack -max -digits 1
+
 set clock [dict get {func_a rx_clk_a func_b rx_clk_b shift scan_clk} $mode]
 set insertion_limit $::env(INSERTION_LIMIT_PS)
 set skew_limit $::env(SKEW_LIMIT_PS)
