@@ -169,6 +169,24 @@ top's own cells                  16,000 x 0.134 um²                 2,140 um² 
 strip area                       896 x 18                           16,100 um²
 ================================ ================================== =================== ==========
 
+The measured lane outline replaced the estimates, and the top floorplan built from it (``flow/top_floorplan.tcl``)
+measures:
+
+================================ ===================================================================
+figure                           value
+================================ ===================================================================
+lane outline                     139.27 x 87.21 um, 12,145 um², 1.6:1
+lane row                         eight lanes, R0, 4.0 um from the south edge, pitch 147.312 um
+channels between lanes           8.04 um
+SRAM groups                      four SRAMs at each end, 16.72 x 84 um each, 12.1 um engine channels,
+                                 west group MY, east group R0
+strip north of the lanes         13.28 um
+die                              1,419.28 x 104.49 um, 148,301 um² (core 145,014 um²)
+================================ ===================================================================
+
+The die is 289 um wider and 12.5 um taller than estimated, because the two-tap lane measured 139.27 by 87.21 um
+against the planned 105 by 66 um.
+
 Static IR drop
 --------------
 

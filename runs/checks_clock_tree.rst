@@ -52,3 +52,20 @@ script, it was run on netlists written from both levels' ``5_cts.odb`` with no p
 delay. It gave 475.7 ps of insertion and 138.3 ps of skew over 3,848 clock pins (123.7 ps over the flip-flops alone),
 with the eight SRAM clock pins earliest and the lane link registers latest. That run is not a result, but the spread
 is over the limit before any wire delay is counted.
+
+On the routed lane (run 17)
+---------------------------
+
+With the extracted parasitics of the routed lane the check crashed openroad in shift (signal 11 in
+``sta::Graph::pinVertices``) on the first arrival it read, because nothing had built the timing graph. The script
+now reports the worst slack before it reads arrivals, and the routed lane passes in every mode:
+
+=========== ============== ============
+mode        rx insertion   rx skew
+=========== ============== ============
+func_a      268.7 ps       10.8 ps
+func_b      267.3 ps       10.8 ps
+shift       286.0 ps       10.8 ps
+=========== ============== ============
+
+The forwarded clock ``rx_clk_out`` reaches its pin 257.9 ps after ``rx_clk_a`` in func_a.

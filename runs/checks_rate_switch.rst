@@ -68,3 +68,19 @@ The delays are OpenSTA's without the 5% derates. The select path is one lumped d
 the spread of the tree across the sequencer's own registers. Metastability is not modelled: a synchronizer that
 samples a changing input takes the new value. The switch in shift (``test_mode`` 1) is not exercised. The run has not
 yet been repeated on the routed lane with extracted parasitics.
+
+On the routed lane (run 17)
+---------------------------
+
+On the lane rebuilt in run 17, with extracted parasitics, the check stops before it simulates:
+
+.. code-block:: text
+
+   FAIL rate-switch SS: RTL net first_a_n is split into u_clock_switch/first_a_n, u_clock_switch/net4568 in the database
+   FAIL rate-switch FF: RTL net first_a_n is split into u_clock_switch/first_a_n, u_clock_switch/net4568 in the database
+
+Hold repair put an HB4xp67 between each synchronizer's first and second stage (``u_clock_switch/hold4569`` on
+``first_a_n`` and ``hold4509`` on ``first_b_n``), so the switch as built is no longer the RTL's circuit, which the
+bench simulates. The buffers take resolution time from the synchronizers as well. The fix is in the flow: the
+switch's own nets must be kept from repair (set_dont_touch) and the two stages placed side by side, which needs the
+lane routed again. Until then the check fails and stands in the pending list.
