@@ -87,7 +87,7 @@ Review of the plan
        only at the AFE. The SRAMs moved to the ends of the lane row, so decision lines are about 20 um long. The lane
        presents that clock phase on ``rx_clk_out`` (S1).
      - flat timing of the top with all eight lanes in ``func_a`` and ``func_b``, and the top's own run read against it
-     - planned
+     - the top's constraints time the decisions against ``laneN_rx_clk_out``: setup +237.0 ps at SS and hold +47.7 ps at FF on the top's tree-stage estimate; flat timing waits for the routed top
    * - B2
      - ASAP7 has no clock mux. Two AO22 levels take 86 to 101 ps at SS, so rx insertion with derate reaches 353 to
        368 ps against 350 ps.
@@ -95,14 +95,14 @@ Review of the plan
      - One AO222 combines both rx clocks and ``scan_clk``, and the tree with its clock gates gets 240 ps (315 ps in all
        with derate).
      - insertion and skew per mode with derates, after the first clock tree run
-     - passes in the lane: rx insertion 331 ps at SS in its first whole sign-off run, skew 28.7 ps over the tree (check-clock-tree)
+     - passes in the routed lane: rx insertion 268.7 ps (func_a), 267.3 ps (func_b) and 286.0 ps (shift) at SS, skew 10.8 ps (check-clock-tree)
    * - M1
      - AFE input hold at FF needs 5 or 6 delay cells on each of the 224 inputs, about 1,300 a lane instead of the
        1,000 counted.
      - low
      - The lane's size estimate counts 1,300 hold delay cells.
      - hold at FF in the lane's sign-off timing, and the lane's cell count after routing
-     - 1,657 hold buffers after the lane's tree, hold +1.6 ps at FF in its first whole sign-off run
+     - 4,196 hold buffers in the routed lane (1,355 of them on the AFE inputs in an earlier run), hold +9.9 ps at FF in its passing sign-off run
    * - M2
      - The lane holds about 4,300 flip-flops, and a chain holds at most 1,000, so the lane needs at least five chains
        and the top's scan port count follows from the lane's.
@@ -110,7 +110,7 @@ Review of the plan
      - Six chains a lane (about 720 flip-flops each), and 52 scan ports at the top (48 lane chains and four top
        chains).
      - scan shift simulation through every chain
-     - passes for the lane: six chains of 792 to 802 flip-flops shift intact (check-scan-shift); the top's chains are not stitched yet
+     - passes for the lane: six chains of 792 to 798 flip-flops shift intact (check-scan-shift); the top's four chains of 960 and the lanes' 48 shift intact on the top's netlist at global route
 
 Second reading
 --------------
@@ -132,7 +132,7 @@ Second reading
      - ``rx_clk_out``, the switched clock on a branch balanced to the decision registers, with its pin beside the
        decision pins.
      - flat timing of the top (for the phase), and the lane testbench's rate-switch run (for the clock change)
-     - rx_clk_out passes the rate-switch run; flat timing planned
+     - rx_clk_out passes the rate-switch run; the top times the decisions against it; flat timing waits for the routed top
    * - S2
      - The Mueller and Mueller detector works on y before the DFE correction. The mean of d(k-1)y(k) - d(k)y(k-1) is
        h1 times the symbol power, so at a correctly equalized point with h1 not zero the detector moves the phase away.

@@ -5,8 +5,9 @@ Each row is one run of the flow on the RTL of its time. Timing is func_a at SS w
 specification's uncertainties. Up to run 9 clocks are ideal and parasitics come from placement. Runs 10 to 14 follow
 the two-tap lane through its trees and routing. Run 10 has ideal clocks, runs 11 and 12 are read after repair with
 propagated clocks, their hold figure the worse of SS and FF, and runs 13 and 14 are whole sign-off runs, whose figures
-are the worst over every mode and corner. Top figures rest on the lane's pre-tree views and the SRAM's typical-only
-Liberty and are estimates.
+are the worst over every mode and corner, as is run 17's. Run 18's figures are the flow's, at SS for setup and FF for
+hold on global-route estimates. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
+estimates.
 
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
 run level what                           stage reached    WNS       TNS         hold      overflow DRC     area
@@ -25,6 +26,10 @@ run level what                           stage reached    WNS       TNS         
 12  lane  global route with repair       global route     +21.1 ps  0           +5.0 ps   0        not run 6,537 um2
 13  lane  detailed route, sign-off run   routed, GDS      +44.7 ps  0           +1.6 ps   0        0       6,495 um2 cells
 14  lane  fixes of run 13, sign-off run  routed, GDS      +42.4 ps  0           +4.9 ps   0        0       6,530 um2 cells
+15  top   stages after placement, 3 taps routed           met       0           -9.1 ps   0        not run 3,733 um2 cells
+16  top   two-tap lane's routed views    placement        not read  not read    not read  not run  not run 3,385 um2 cells
+17  lane  rebuilt, first SIGNOFF PASS    routed, GDS      +44.9 ps  0           +9.9 ps   0        0       6,741 um2 cells
+18  top   rebuilt with scan              global route     met       0           +14.7 ps  0        not run 4,169 um2 cells
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
 
 Records:
@@ -42,7 +47,11 @@ Records:
   failures and their fixes.
 * ``lane_final.rst`` (run 14): the lane rebuilt with those fixes, its views for the top and its second whole
   sign-off run.
+* ``top_route.rst`` (runs 15, 16 and 18): the top's clock trees, routing, scan chains and the decisions' forwarded
+  clock.
+* ``lane_signoff_pass.rst`` and ``lane_signoff_pass.txt`` (run 17): the lane rebuilt from synthesis, its passing
+  sign-off run and the mended forwarded clock in its views.
 * ``checks_*.rst``: the project's own checks, each with its run on the design and its failure on a damaged input.
 
-The lane's hold figure and all of the top's are read with ideal clocks and say little before the tree. The top's
-hold figure comes from the pre-tree timing model and is not trusted (``top_placement.rst``).
+The lane's hold figures before run 11 and the top's in runs 5 to 8 are read with ideal clocks and say little, and the
+top's in those runs come from the pre-tree timing model and are not trusted (``top_placement.rst``).

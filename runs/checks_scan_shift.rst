@@ -53,3 +53,20 @@ netlist written from the top's ``5_cts.odb`` stopped in Yosys, because that netl
 ``clk_tree`` alike, which Verilog does not allow in one module.
 
 The simulation has no delays, so it shows the chains' connection and polarity, not their hold timing in shift.
+
+The top's chains (run 18)
+-------------------------
+
+The top's own four chains were stitched in run 18. On the top's netlist written from its global-route database, with
+the routed lane's netlist for the eight lanes (``scripts/check_scan_shift.sh rxeq_top 52 scan_chains.txt
+6_1_global_route.v 6_final.v``), every chain traced in the chain list's order and shifted intact:
+
+.. code-block:: text
+
+   chain 48: scan_in[48] to scan_out[48], 960 flip-flops, 305 buffers and inverters, not inverting
+   rxeq_top: 41992 of 41992 scan flip-flops traced on the chains
+   PASS scan-shift: 52 chains, 1088 shift cycles at 100.0 MHz
+
+The simulation took 27 minutes. On a trial placement the same check failed with the first SI of a top flip-flop tied
+low (``FAIL scan-shift chain 49: from scan_in[49] to a break after 666 flip-flops``). The top's final netlist does not
+exist yet, so the check stands in the pending list for it.

@@ -148,3 +148,80 @@ placement, and ``repair_design`` runs once more with the case values lifted.
 
 Run 16 recorded no figures past placement, and its build folder did not survive into the next session. Run 18
 rebuilt the top from synthesis with these fixes.
+
+Run 18: two-tap lane, routed views, top scan
+--------------------------------------------
+
+The top was built with ``make top`` from synthesis on the views of the lane of run 17, with its own flip-flops swapped
+to scan flip-flops after the floorplan and stitched into four chains after global placement.
+
+=============================== =======================================================
+item                            value
+=============================== =======================================================
+scan                            3,840 flip-flops swapped, two reset synchronizer stages plain
+chains 48 to 51                 960 flip-flops each, ordered in columns from west to east
+top cells after the tree        29,832, 4,002.9 um2 (utilization with taps and macros 77.7%)
+top cells at global route       31,567, 4,168.9 um2
+=============================== =======================================================
+
+The four chains take the flip-flops in quarters of the die from west to east, and each quarter snakes up and down in
+columns 2 um wide. The lane's U of rows would cross a lane on every band: on a trial placement it needed 10.7 mm of
+wire for the widest quarter, where the columns need 2.4 mm, and 502 buffers from ``repair_design`` against 326.
+
+Decisions against the forwarded clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decision outputs are now timed against ``laneN_rx_clk_out`` at the die edge, as the interface describes them, so
+the top no longer fails them by construction. The first tree stage then failed hold at all 520 of them by up to 207 ps,
+and hold repair in func_b stopped at its buffer limit:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 8289 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Two faults added up. The lane's model gave ``rx_clk_out`` a rise 203.6 ps after the falling edge of the clock, through
+the switch's enable registers, beside the 130.1 ps rise after its rising edge, and the generated clock took the later
+for hold (``lane_signoff_pass.rst`` gives the fix in the views). With the slow and fast corners in one session, the
+generated clock also took the slow corner's latency at the fast one. With one corner loaded and the mended views, the
+decisions keep 47.7 ps of hold at FF and 104.1 ps at SS, with no repair. The flow's sessions, which hold both corners,
+now leave the decisions' hold to sign-off.
+
+Clock trees
+~~~~~~~~~~~
+
+The lane's ``core_clk`` latency inside the lane reads 121.5 ps from its view. Before the delay chains, the top's
+registers took ``core_clk`` 760 to 888 ps after the port at SS, and the chains brought the lanes' pins to the same
+point. A register in the east group sees the trunk as nine BUFx12 stages of 57 to 63 ps each, after the port buffer
+and the test mux (105 ps):
+
+.. code-block:: text
+
+   u_core_clock_mux/u_mux/Y (AO22x1_ASAP7_75t_L)                 105.5
+   clk_tree/Y (BUFx12_ASAP7_75t_L)                               155.7
+   clk_tree_east_repeater1/Y (BUFx12_ASAP7_75t_L)                217.0
+   ...
+   clk_tree_east_east_east_east/Y (BUFx12_ASAP7_75t_L)           640.4
+   clkbuf_leaf_84_clk_tree_east_east_east_east_net/Y             774.0
+
+The repeaters stand 100 um apart on an estimated M6 wire. A trial with 200 um between them gave 801 to 929 ps, so the
+wire, not the buffers, sets the delay, and the 600 ps of the specification needs wires of lower resistance on the
+trunk (wider, or higher). The SRAMs' clock pins are driven ahead of the local trees and arrive at 455 ps.
+
+Hold repair after the tree inserted 1,353 buffers in func_a, 224 in shift and none in func_b. At global route, setup
+was repaired from -54.7 ps to met, and hold with 15 ps of margin inserted 1,305 buffers, leaving 14.7 ps.
+
+Routing and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing took 8.8 minutes with no overflow (14.8% of the resources used, M2 36%). ``signoff run --early`` on the
+global-route database passed placement, constrained (26 of 26), exceptions and sdc (46 of 46). The top's scan shift
+check passed all 52 chains on the netlist written from that database (``checks_scan_shift.rst``), and its SLVT share
+is 0% of 31,567 cells.
+
+Detailed routing on 8 threads left 14,317 violations after its first pass, which took 43 minutes, and 6,136 at 70% of
+the second pass half an hour later. The run was still in the router when this record was written, so the top has no
+final database, GDS, SPEF or whole sign-off run, and flat timing and the flat core_clk check were not run. The global
+resources are little used, so the violations lie where the wiring crowds: the engine channels beside the SRAMs' pin
+edges and the 13 um strip over the lanes, which carry the hold buffers of the scan and link paths. Finding them is the
+first step of the next run, from the router's violation report.

@@ -15,29 +15,31 @@ datapath red and the control units in the north half.
 
 ## Targets and results
 
-Figures come from commit a424521 and the runs that its records name. The lane's layout figures are from its first
-routed database and whole sign-off run (runs/lane_route.rst), made with the flow as it stood just before that commit.
-The top has not been routed with views of the routed lane, so its figures are placement estimates.
+Figures come from commit 03d7d72 and the runs that its records name: the lane from run 17 (runs/lane_signoff_pass.rst),
+the top from run 18 (runs/top_route.rst). The top's figures rest on the lane's Liberty views and the SRAM's typical-only
+Liberty, and are estimates where they depend on either.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 32 symbols/cycle, 64 Gb/s (A), 16 Gb/s (B) | 32, 64.0, 16.0 at both levels | lane and top workload runs |
 | latency, sample to decision | at most 10 rx cycles | 8 | lane and top workload runs |
-| lane setup slack, every mode and corner | at least 0 | +44.7 ps (func_a, SS) | lane_route.rst |
-| lane hold slack, every mode and corner | at least 0 | +1.6 ps (func_a, FF) | lane_route.rst |
-| rx insertion, lane pin through the switch | at most 350 ps | 331 ps (sign-off, latest register, SS) | lane_route.rst |
-| rx skew, each mode | at most 80 ps | 28.7 ps over the tree's registers (post-tree, SS); sign-off reads 233 ps because it counts the switch's synchronizers on the rx_clk_b pin | checks_clock_tree.rst, lane_route.rst |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | not measured (no routed top) | |
-| lane size | about 28,000 cells | 49,025 cells at synthesis (FFE_TAPS = 2) | lane_ffe_taps.rst |
-| lane outline | 1.6:1, long edge south, 54% start | 139.27 x 87.21 um, 53.8% start, 56.1% routed | lane_two_taps_placement.rst, lane_route.rst |
-| top channels | at most 10 um | 8.26 um (three-tap lane) | top_placement.rst |
-| SLVT share | at most 28% of cells | 0% (LVT only) | checks_slvt.rst |
-| static IR drop | 1.0% lane, 2.0% top | not measured | |
-| rate switch, narrowest pulse | at least 450 ps | 484 ps at SS and FF with cell delays (post-tree) | checks_rate_switch.rst |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, every mode at SS, TT and FF | lane_signoff_pass.rst |
+| lane setup and hold slack | at least 0 | setup +44.9 ps (func_a, SS), hold +9.9 ps (shift, FF) | lane_signoff_pass.rst |
+| rx insertion, lane pin through the switch | at most 350 ps | 268.7 ps (func_a), 267.3 ps (func_b), 286.0 ps (shift), SS with derates | checks_clock_tree.rst |
+| rx skew, each mode | at most 80 ps | 10.8 ps in each mode | checks_clock_tree.rst |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | 888 ps at SS to the top's registers and the lanes', estimated after the top's tree; SRAM clock pins at 455 ps; not measured flat (no routed top) | top_route.rst |
+| top sign-off | SIGNOFF PASS | not run: detailed routing of the top had not finished; `--early` at global route passed constrained, exceptions, sdc and placement | top_route.rst |
+| flat timing, top with eight lanes | at least 0 | not run (no routed top) | checks_flat_timing.rst |
+| lane size | about 28,000 cells | 49,025 cells at synthesis (FFE_TAPS = 2), 52,617 routed | lane_ffe_taps.rst, lane_signoff_pass.rst |
+| lane outline | 1.6:1, long edge south, 54% start | 139.27 x 87.21 um (12,145 um2), 53.8% start, 58% routed | lane_two_taps_placement.rst, lane_signoff_pass.rst |
+| top die, channels | channels at most 10 um | 1,419.28 x 104.49 um (148,301 um2), 8.04 um channels | doc/physical.rst |
+| SLVT share | at most 28% of cells | 0% at both levels (LVT only) | lane_signoff_pass.rst |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.226%; top not measured | lane_signoff_pass.rst |
+| rate switch, narrowest pulse | at least 450 ps | 484 ps on the lane after its tree (run 11); the routed lane fails the check (a hold buffer inside the switch) | checks_rate_switch.rst |
 | rate switch, decisions match again | within 2,000 cycles | from word 0 of the new mode, 15 cycles after dec_valid falls | lane bench, rate_switch |
 | coverage, lines and branches | at least 90% | lane 96.7% and 96.3%; top's own modules 100% | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 | lane 30 and 16; top 29 and 18 | signoff mutants |
-| DRC, LVS (lane) | no error beyond a stock block's | 0 violations; LVS passes | lane_route.rst |
+| scan chains | lane six, top four, at most 1,000 each | lane 792 to 798 (shift passes), top four of 960; shift passes through all 52 on the top's global-route netlist | checks_scan_shift.rst |
+| DRC, LVS | no error beyond a stock block's | lane clean; top not run | lane_signoff_pass.rst |
 
 
 ## Status
@@ -46,24 +48,26 @@ Closed:
 
 * the specification, interface, physical plan, integration notes, verification plan and review table (`doc/`);
 * the bit-exact reference model with its own checks, and the lane cases it generates;
-* the RTL of both levels at full size, and both testbenches, with every run passing under `signoff` at both levels
-  (`--only lock,design,bench,coverage,mutants`);
-* constraints for func_a, func_b and shift at both levels, which pass sign-off's early check;
-* the lane from synthesis to a routed, filled database and GDS, with scan chains and clock trees.
+* the RTL of both levels at full size, frozen at commit a424521 (doc/verification.rst), and both testbenches, with
+  every run passing under `signoff` at both levels;
+* constraints for func_a, func_b and shift at both levels;
+* the lane: signed off (SIGNOFF PASS in run 17, figures in runs/signoff.csv), with its views for the top.
 
-Open, each listed in `signoff/pending` where it is a sign-off item:
+Open, each listed in `signoff/pending` with its figure:
 
-* The lane is not signed off. Its first whole run failed parasitics, power and ir (port buffers with brackets in
-  their names), clocks and electrical (the switch's synchronizers on the rx_clk_b pin), constrained (scan inputs in the
-  functional modes) and record. The flow now carries a fix for each, and the second routed run had not finished when
-  these figures were taken.
-* The top has no routed database with views of the routed lane, so none of its layout, timing, IR or deck checks has
-  a figure, and neither has flat timing across the levels.
-* RTL freeze has not been declared.
-* The lane is 49,025 cells against the specification's estimate of about 28,000, and the top's own logic 23,149
-  cells at synthesis against 16,000. The locked planned sizes (56,000 and 32,000) are twice the estimates.
+* The top is not routed: its detailed routing had not finished (14,317 violations after the first pass, run 18),
+  so it has no GDS, no whole sign-off run, no flat timing and no IR figure. Global routing had no overflow and met
+  setup, with hold at +14.7 ps.
+* Flat timing of the top with all eight lanes (B1) waits for the routed top.
+* The routed lane fails the rate-switch check, because hold repair put a buffer between the switch synchronizers'
+  stages. The flow must keep the switch's nets from repair, and the lane must be routed again.
+* core_clk insertion at the top is about 888 ps at SS against 600 ps. The trunk from the north centre to the ends of a
+  die 1.42 mm wide takes nine buffer stages of about 60 ps on M6 at SS; longer repeater steps were slower at the
+  tree stage. Lower-resistance trunk wires are the next step.
+* The lane is 49,025 cells against the specification's estimate of about 28,000, and the top's own logic about
+  23,000 against 16,000. The locked planned sizes (56,000 and 32,000) are twice the estimates.
 
-The design is not signed off: no level has given SIGNOFF PASS.
+The design is not signed off: the top has not given SIGNOFF PASS.
 
 ## Building and testing
 
@@ -78,7 +82,7 @@ checks, the top's synthesis with the lane as a black box, and `signoff run --ear
 | target | what it does |
 |---|---|
 | `make lane` | the lane from synthesis to a routed database, GDS and its views for the top |
-| `make top` | the top from synthesis (lanes and SRAMs as macros) to a routed database and GDS (so far run through routing only on views of the earlier three-tap lane, with no figures recorded) |
+| `make top` | the top from synthesis (lanes and SRAMs as macros) to a routed database and GDS, with the top's four scan chains |
 | `make lane-ci` | the lane through global placement and scan stitching, with the constraint and floorplan checks of CI |
 | `make check-*` | the project's own checks (doc/verification.rst) |
 | `make views` | copies the hand-off views of both levels (GDS, lane LEF and Liberty, netlists, SPEF, SDC of each mode) into build/views/, with a README.txt naming each file's source |
