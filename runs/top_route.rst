@@ -221,7 +221,6 @@ is 0% of 31,567 cells.
 
 Detailed routing on 8 threads left 14,317 violations after its first pass, which took 43 minutes, and 6,136 at 70% of
 the second pass half an hour later. The run was still in the router when this record was written, so the top has no
-final database, GDS, SPEF or whole sign-off run, and flat timing and the flat core_clk check were not run. The global
-resources are little used, so the violations lie where the wiring crowds: the engine channels beside the SRAMs' pin
-edges and the 13 um strip over the lanes, which carry the hold buffers of the scan and link paths. Finding them is the
-first step of the next run, from the router's violation report.
+final database, GDS, SPEF or whole sign-off run, and flat timing and the flat core_clk check were not run. Where the
+violations lie was not read. The global resources are little used, so they must be local, and the router's violation
+report is the first thing to read in the next run.
