@@ -219,8 +219,17 @@ global-route database passed placement, constrained (26 of 26), exceptions and s
 check passed all 52 chains on the netlist written from that database (``checks_scan_shift.rst``), and its SLVT share
 is 0% of 31,567 cells.
 
-Detailed routing on 8 threads left 14,317 violations after its first pass, which took 43 minutes, and 6,136 at 70% of
-the second pass half an hour later. The run was still in the router when this record was written, so the top has no
-final database, GDS, SPEF or whole sign-off run, and flat timing and the flat core_clk check were not run. Where the
-violations lie was not read. The global resources are little used, so they must be local, and the router's violation
-report is the first thing to read in the next run.
+Detailed routing on 8 threads left 14,317 violations after its first pass, which took 43 minutes, then 1,456, 1,096,
+42, 18 and 13, and from the ninth pass on it swung between 2 and 3 without reaching 0. Its report after the tenth
+pass names three M3 spacing faults against VSS, all beside the SRAM groups:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:VSS net:net15381
+           bbox = (24.5160, 61.5770) - (24.5340, 61.5910) on Layer M3
+
+The others lie at x = 1,309.8 and 1,338.5 um, by the east group. The router was still iterating, 2 hours and 10
+minutes in, when this record was written, so the top has no final database, GDS, SPEF or whole sign-off run, and
+flat timing and the flat core_clk check were not run. The three nets can be rerouted by an ECO on the routed
+database, and the next run should find why signal wires reach the SRAMs' supply shapes on M3.

@@ -55,9 +55,9 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
-* The top is not routed: its detailed routing had not finished (14,317 violations after the first pass, run 18),
-  so it has no GDS, no whole sign-off run, no flat timing and no IR figure. Global routing had no overflow and met
-  setup, with hold at +14.7 ps.
+* The top is not routed: after 18 passes its detailed routing still swung between 2 and 3 M3 spacing faults beside
+  the SRAM groups (run 18), so it has no GDS, no whole sign-off run, no flat timing and no IR figure. Global routing
+  had no overflow and met setup, with hold at +14.7 ps.
 * Flat timing of the top with all eight lanes (B1) waits for the routed top.
 * The routed lane fails the rate-switch check, because hold repair put a buffer between the switch synchronizers'
   stages. The flow must keep the switch's nets from repair, and the lane must be routed again.
