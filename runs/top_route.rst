@@ -164,6 +164,12 @@ top cells after the tree        29,832, 4,002.9 um2 (utilization with taps and m
 top cells at global route       31,567, 4,168.9 um2
 =============================== =======================================================
 
+.. image:: top_two_taps_placement_west.png
+
+The west end of the placed top: the four SRAMs of maps 0 to 3 (grey, mirrored), their engines in the channels
+(blue), lane links (orange) over the first lane, and the M9 straps (black). ``top_two_taps_placement.png`` shows the
+whole die.
+
 The four chains take the flip-flops in quarters of the die from west to east, and each quarter snakes up and down in
 columns 2 um wide. The lane's U of rows would cross a lane on every band: on a trial placement it needed 10.7 mm of
 wire for the widest quarter, where the columns need 2.4 mm, and 502 buffers from ``repair_design`` against 326.
