@@ -167,7 +167,7 @@ top cells at global route       31,567, 4,168.9 um2
 .. image:: top_two_taps_placement_west.png
 
 The west end of the placed top: the four SRAMs of maps 0 to 3 (grey, mirrored), their engines in the channels
-(blue), lane links (orange) over the first lane, and the M9 straps (black). ``top_two_taps_placement.png`` shows the
+(blue), lane links (orange) over the first lane, and the supply straps (dark bars). ``top_two_taps_placement.png`` shows the
 whole die.
 
 The four chains take the flip-flops in quarters of the die from west to east, and each quarter snakes up and down in
