@@ -243,7 +243,7 @@ $(TOP)/2_1_scan_replace.odb: $(TOP)/2_floorplan.odb $(call stamp,flow/top_scan_r
 $(TOP)/3_pdn.odb: $(TOP)/2_1_scan_replace.odb $(call stamp,flow/top_pdn.tcl)
 	$(MAKE) top-pdn
 
-$(TOP)/4_1_global_place.odb: $(TOP)/3_pdn.odb $(call stamp,flow/top_global_place.tcl constraints/rxeq_top_func_a.sdc)
+$(TOP)/4_1_global_place.odb: $(TOP)/3_pdn.odb $(call stamp,flow/top_global_place.tcl flow/top_lane_row.tcl constraints/rxeq_top_func_a.sdc)
 	$(MAKE) top-global-place
 
 # the top's own four chains, and the lanes' chains from the lane's list for the shift check

@@ -88,8 +88,12 @@ set lanes [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBB
 set strip_bottom [ord::dbu_to_microns $lane_top]
 set strip_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 lassign [lmap part {0.3 0.8} { expr {$strip_bottom + $part * ($strip_top - $strip_bottom)} }] spine_y scan_clk_y
+
+# the root stands under the core_clk port. placement leaves the test mux wherever its few nets pull it, which was
+# 324 um east of the port in one run and put three more spine stages on the west side.
 set mux [$block findInst u_core_clock_mux/u_mux]
-set mux_x [ord::dbu_to_microns [lindex [$mux getLocation] 0]]
+set mux_x [ord::dbu_to_microns [[[$block findBTerm core_clk] getBBox] xMin]]
+$mux setLocation [ord::microns_to_dbu $mux_x] [ord::microns_to_dbu $scan_clk_y]
 
 # SRAM clock pins leave the net before the trees and take a tap of their own after
 set srams {}
