@@ -157,7 +157,8 @@ which is horizontal. R0 puts the pins on the west edge and MY on the east edge, 
 routing channel. Each engine sits beside its SRAM, so the 266-bit SRAM interface stays local, and only the engine's
 request, report and response interfaces cross the die. The packet encoder's grant, which is the ready of every response
 source, is a register at the centre, so no path between an engine or a lane link and the encoder crosses the die more
-than once in a cycle. The lane row and its channels have no placement rows, and the strip under the lanes holds only
+than once in a cycle. Global placement keeps the encoder's cells in a region 160 um wide under the management pins,
+because placed by wire length alone each select gate of its response mux stands beside its source. The lane row and its channels have no placement rows, and the strip under the lanes holds only
 the AFE ports' buffers, so repeaters of nets that cross the die stand in the strip north of the lanes.
 
 The die height is set by the SRAM with a 4 um halo above and below it. The strip north of the lanes holds the lane links
@@ -233,7 +234,8 @@ tree that is balanced to the decision registers, so its edge at the lane's pin s
 registers. Its pin is in the middle of the decision row. In ``shift``, ``scan_clk`` reaches the same tree through the
 AO222.
 
-``core_clk`` enters in the middle of the north edge and passes the AO22 test mux there. At the top, the ``core_clk``
+``core_clk`` enters in the middle of the north edge and passes the AO22 test mux, which the tree stage places under
+the port. At the top, the ``core_clk``
 trunk is balanced to the lanes' ``core_clk`` pin latency, which is measured after the lane's clock tree. The delay
 chains ahead of its taps are set on placement estimates at the tree stage and set again on the global routes. In
 ``shift`` the AO22 passes ``scan_clk`` to the same tree.

@@ -7,7 +7,7 @@ the two-tap lane through its trees and routing. Run 10 has ideal clocks, runs 11
 propagated clocks, their hold figure the worse of SS and FF, and runs 13 and 14 are whole sign-off runs, whose figures
 are the worst over every mode and corner, as are those of runs 17, 19, 20, 22 and 24. Run 18's figures are the flow's, at SS
 for setup and FF for hold on global-route estimates, as are run 21's, run 23's (before its repairs on the
-global routes, which were stopped) and run 25's (after its last session). Runs 26, 28 and 29 give the
+global routes, which were stopped) and run 25's (after its last session). Runs 26, 28, 29 and 30 give the
 global-route figures after the last session, and runs 26 and 28 the
 router's violation count at their last pass read (run 28's route was killed in its ninth pass, out of memory). Run 19's DRC count is the router's, which sign-off's routing check repeats. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
 estimates.
@@ -44,6 +44,7 @@ run level what                           stage reached    WNS       TNS         
 27  lane  run 24 rebuilt, sign-off run   routed, GDS      +44.1 ps  0           +9.2 ps   0        0       6,743 um2 cells
 28  top   spine rule on M6 and M7        detailed route   met       0           +20.2 ps  0        31      4,727 um2 cells
 29  top   trial: lane row, tree balanced global route     -13.4 ps  -13.4 ps    +20.3 ps  0        not run 4,684 um2 cells
+30  top   encoder region, root at port   global route     +35.8 ps  0           +20.3 ps  0        not run 4,762 um2 cells
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
 
 Records:
@@ -76,6 +77,8 @@ Records:
 * ``top_eco.rst`` (run 19 trial, run 26): the ECO stage on the routed top, and run 26's detailed route.
 * ``top_spine_rule.rst`` (runs 27, 28 and 29): both levels rebuilt, the spine's rule on M6 and M7, the lane row kept
   free of cells, and the core_clk tree balanced again on the global routes.
+* ``top_encoder_region.rst`` (run 30): the encoder's cells held at the centre in global placement and the core_clk
+  tree rooted under its port.
 * ``top_global_route_spef.rst`` (runs 25 and 26): repairs at global route from the routes' parasitics read back from
   SPEF, and the scan-enable trees repaired with their case values lifted.
 * ``checks_*.rst`` and ``check_*_bad_input.rst``: the project's own checks, each with its run on the design and its
