@@ -154,7 +154,7 @@ if {$route} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter 8 -verbose 1
+      detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter 7 -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} break
