@@ -7,9 +7,10 @@ the two-tap lane through its trees and routing. Run 10 has ideal clocks, runs 11
 propagated clocks, their hold figure the worse of SS and FF, and runs 13 and 14 are whole sign-off runs, whose figures
 are the worst over every mode and corner, as are those of runs 17, 19, 20, 22 and 24. Run 18's figures are the flow's, at SS
 for setup and FF for hold on global-route estimates, as are run 21's, run 23's (before its repairs on the
-global routes, which were stopped) and run 25's (after its last session). Runs 26, 28, 29 and 30 give the
-global-route figures after the last session, and runs 26 and 28 the
-router's violation count at their last pass read (run 28's route was killed in its ninth pass, out of memory). Run 19's DRC count is the router's, which sign-off's routing check repeats. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
+global routes, which were stopped) and run 25's (after its last session). Runs 26, 29 and 30 give the
+global-route figures after the last session, and run 26 the
+router's violation count at its last pass read. Run 28's figures are the final stage's on its extracted wires in
+func_a (hold at FF), with the router's count after the ECO stage. Run 19's DRC count is the router's, which sign-off's routing check repeats. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
 estimates.
 
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
@@ -42,7 +43,7 @@ run level what                           stage reached    WNS       TNS         
 25  top   repairs from read-back SPEF    global route     met       0           +17.3 ps  0        not run 4,619 um2 cells
 26  top   run 24's lane, repairs at GR   detailed route   -1.6 ps   -1.6 ps     +19.9 ps  0        361     4,687 um2 cells
 27  lane  run 24 rebuilt, sign-off run   routed, GDS      +44.1 ps  0           +9.2 ps   0        0       6,743 um2 cells
-28  top   spine rule on M6 and M7        detailed route   met       0           +20.2 ps  0        31      4,727 um2 cells
+28  top   spine rule on M6 and M7        routed, ECO, GDS met       0           -3.0 ps   0        21      4,729 um2 cells
 29  top   trial: lane row, tree balanced global route     -13.4 ps  -13.4 ps    +20.3 ps  0        not run 4,684 um2 cells
 30  top   encoder region, root at port   global route     +35.8 ps  0           +20.3 ps  0        not run 4,762 um2 cells
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================

@@ -70,5 +70,7 @@ In run 30 both ends of the core_clk range are SRAM clock pins (``u_eyemap1`` at 
 over the 600 ps limit before the lanes' own core_clk latency is added, and the skew is 39 ps over 100 ps. The two
 slew misses (``u_link6/_826_/A`` and ``u_encoder/place12099/A``) are left to the ECO stage.
 
-Run 30's detailed route was started with six threads after this session. Not run on it yet: the detailed route's
-result, the ECO stage, the final stage, the GDS and every sign-off check.
+Run 30's detailed route (``make top-route``, six threads, ending at iteration 7) read 16,738, 3,388 and 2,533
+violations after its first three passes, against 14,196, 2,957 and 2,472 in run 28, and was still running when this
+record was written. Not run on it yet: the rest of the route, the ECO stage, the final stage, the GDS and every
+sign-off check.

@@ -84,7 +84,7 @@ stage, whose last session takes the non-default rule off every net that the rout
 route was started again with that limit.
 
 Run 29: the lane row kept free, and the tree balanced on the global routes (trial)
----------------------------------------------------------------------------------
+----------------------------------------------------------------------------------
 
 Run 28 showed two more causes at global route, each tried in a scratch copy of the repository on run 28's synthesis
 and lane views, at six threads (four for the first tries), through the first global-route session, and the last
@@ -148,3 +148,53 @@ of six buffers each, to a select gate placed by its source and back to the encod
 later at the launching register (697.3 ps) than at the capturing one (633.6 ps), on two leaves of the encoder's
 registers. Run 28 met setup on the same logic. Detailed routing and every sign-off check were not run on this trial.
 Both changes are in the flow for the next top build.
+
+Run 28 routed
+-------------
+
+Run 28's detailed route was started again at 19:20 with ``-droute_end_iter 8`` and eight threads. It repeated the
+first eight passes exactly (14,196 to 31 violations), and then ran a ninth pass as before, "Start 8th stubborn tiles
+iteration", since the router runs the iteration that the option names. The session grew by about 3 GB a minute to
+42 GB at 70% of that pass. A 40 GB swap file was added to the machine then, and the pass ended with 13 violations,
+after 19 min 45 s and a peak of 47,756.64 MB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 13.
+   Viol/Layer          M3     M6
+   Metal Spacing        5      5
+   Short                3      0
+
+Both route stages now end at iteration 7, the eighth pass (commit bf7f141), so that a machine without swap can build
+the top. The five spine nets that the report named lost their double width in the ECO stage's last session.
+
+The ECO stage (``make 6_final.gds`` on that database, eight threads, ending at iteration 7) read the extracted wires
+in each mode:
+
+=========== ============================================== ============================================
+session     on the extracted wires, reduced                repair
+=========== ============================================== ============================================
+shift       setup met, hold +12.8 ps, 7 slew violations    7 buffers, 14 nets to route again
+func_b      setup met, hold +12.8 ps                       none
+func_a      setup met, hold +12.8 ps                       none; 5 spine nets lose the double width
+=========== ============================================== ============================================
+
+Its detailed route of the changed nets ran every tile again, as in a whole route. The first pass took 50 min and
+the second about 50 min, and the counts by pass were 498, 198, 197, 49, 37, 37, 27 (the seventh, on stubborn tiles,
+35.5 GB at its peak) and 21. The stage therefore left more faults than the route stage (13):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 21.
+   Viol/Layer          M1     M2     M3     M6     M7
+   Metal Spacing        4      6      3      0      0
+   Rect Only            0      0      0      3      3
+   Short                0      0      2      0      0
+
+The Rect Only faults on M6 and M7 are on spine nets that kept the double width. The final stage, on the final SPEF
+read without reduction, gives setup met and hold -3.0 ps in func_a, 38,517 top cells and 4,729.0 um2, and core_clk
+at SS from 504.1 ps (the clock pin of ``u_eyemap2``'s SRAM) to 808.3 ps (``u_decoder/error_data[25]``), a spread of
+304.2 ps, since run 28's tree was balanced on placement estimates alone. The GDS was written and
+``runs/top_layout.png`` is drawn from it. ``signoff run signoff/rxeq_top.toml --record -j 8`` was started on run 28
+at 00:32 and had not ended when this record was written.
+

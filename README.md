@@ -15,12 +15,12 @@ horizontal bars are the M6 power straps between the bands left to the top's rout
 
 ## Targets and results
 
-Figures come from commit a3e0300 and the runs that its records name: the lane from run 24, which run 27 rebuilt
+Figures come from commit COMMIT and the runs that its records name: the lane from run 24, which run 27 rebuilt
 with the same figures and the same passing sign-off run (runs/signoff.csv), and the top from run 28, built on that
-lane (global-route figures, and the router's count of faults after its seventh pass, before the route was killed out
-of memory), and from the trial run 29 at global route. Items that only a whole sign-off run of the top measures still
-come from run 19, the last top with one, which is built on run 17's lane. The top's figures rest on the lane's
-Liberty views and the SRAM's typical-only Liberty, and are estimates where they depend on either.
+lane (routed, with the flow's timing on extracted wires in the ECO stage and the router's fault counts), and from run
+30 at global route, the first top built with the current flow. Items that only a whole sign-off run of the top
+measures still come from run 19, the last top with one, which is built on run 17's lane. The top's figures rest on
+the lane's Liberty views and the SRAM's typical-only Liberty, and are estimates where they depend on either.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -30,10 +30,10 @@ Liberty views and the SRAM's typical-only Liberty, and are estimates where they 
 | lane setup and hold slack | at least 0 | setup +44.1 ps (func_a, SS), hold +9.2 ps, worst over every mode and corner (run 24) | runs/signoff.csv |
 | rx insertion, lane pin through the switch | at most 350 ps | 266.0 ps (func_a), 265.8 ps (func_b), 288.8 ps (shift), SS with derates (run 24) | lane_outline_fixed.rst |
 | rx skew, each mode | at most 80 ps | 14.3 ps in each mode (run 24) | lane_outline_fixed.rst |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | at global route, SS, the top's registers: 551 to 817 ps in run 28, 594.0 to 736.0 ps in the trial run 29 with the tree balanced again on the routes; flat over every sink, run 19: 915.6 ps and 202.7 ps; three trunk designs have missed 600 ps | checks_clock_tree.rst, top_spine_rule.rst |
-| top sign-off | SIGNOFF PASS | not run on run 28; run 19 fails (slack, electrical, ir, routing, drc) | top_route.rst |
-| top setup and hold slack | at least 0 | run 28 at global route: setup met (func_a, SS), hold +20.2 ps (func_a, FF), at least +19.9 ps in shift and func_b; run 19 on extracted wires: setup -29.9 ps, hold -7.6 ps | top_spine_rule.rst |
-| flat timing, top with eight lanes | at least 0 | not yet run on run 28; top of run 19 with run 21's lane: shift passes, func_a and func_b fail by -29.9 ps setup (the encoder path of run 19, a register since) and -49.4 ps hold (lane links into the lanes' core_clk registers) | lane_scan_order.rst, checks_flat_timing.rst |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | at global route, SS, the top's sinks: 489.3 to 628.4 ps (skew 139.1 ps) in run 30 with the root under the core_clk port, 594.0 to 736.0 ps in the trial run 29; flat over every sink, run 19: 915.6 ps and 202.7 ps; three trunk designs have missed 600 ps | checks_clock_tree.rst, top_encoder_region.rst |
+| top sign-off | SIGNOFF PASS | not run on run 28 or 30; run 19 fails (slack, electrical, ir, routing, drc) | top_route.rst |
+| top setup and hold slack | at least 0 | run 28 on its extracted routed wires in the ECO stage: setup met and hold at least +12.8 ps in every mode; run 30 at global route: setup +35.8 ps (func_a, SS), hold +20.3 ps (FF); run 19 (whole sign-off run): setup -29.9 ps, hold -7.6 ps | top_spine_rule.rst, top_encoder_region.rst |
+| flat timing, top with eight lanes | at least 0 | not yet run on runs 28 and 30; top of run 19 with run 21's lane: shift passes, func_a and func_b fail by -29.9 ps setup (the encoder path of run 19, a register since) and -49.4 ps hold (lane links into the lanes' core_clk registers) | lane_scan_order.rst, checks_flat_timing.rst |
 | lane size | about 28,000 cells | 49,216 cells at synthesis (FFE_TAPS = 2), 52,598 routed (runs 24 and 27) | lane_ffe_taps.rst, runs/signoff.csv |
 | lane outline | 1.6:1, long edge south, 54% start | 139.27 x 87.21 um (12,145 um2), 53.9% start (run 24) | lane_outline_fixed.rst |
 | top die, channels | channels at most 10 um | 1,419.28 x 104.49 um (148,301 um2), 8.04 um channels | doc/physical.rst |
@@ -43,7 +43,7 @@ Liberty views and the SRAM's typical-only Liberty, and are estimates where they 
 | rate switch, decisions match again | within 2,000 cycles | from word 0 of the new mode, 19 edges after rate_sel changes, on run 27's routed netlist with its SS and FF delays (short form of the run: A to B to A at two phases and a switch in a margin dwell) | checks_rate_switch.rst |
 | coverage, lines and branches | at least 90% | lane 96.7% and 96.3%; top's own modules 100% | signoff coverage |
 | scan chains | lane six, top four, at most 1,000 each | lane 792 to 798 (run 24), each through one lockup latch from its rx to its core_clk flip-flops; top four of 960 (run 19) | lane_outline_fixed.rst, checks_scan_shift.rst |
-| DRC, LVS | no error beyond a stock block's | lane clean (run 24); top of run 19 fails DRC (V6 in the grid, fixed in the flow; M4 markers from the first GDS merge, fixed; 2 M3 faults), LVS passes on the GDS streamed again (`--only`); run 28: 31 router faults after its seventh pass (M3 beside the grid's via stacks, M6 at the spine's end buffers), its route killed out of memory in the ninth and started again | top_route.rst, top_grid_ir.rst, top_spine_rule.rst |
+| DRC, LVS | no error beyond a stock block's | lane clean (run 24); top of run 19 fails DRC (V6 in the grid, fixed in the flow; M4 markers from the first GDS merge, fixed; 2 M3 faults), LVS passes on the GDS streamed again (`--only`); run 28 routed and streamed: 13 router faults after the route stage, 21 after the ECO stage (M1 to M3 spacing and shorts, Rect Only on spine nets), sign-off's DRC not yet ended on it | top_route.rst, top_grid_ir.rst, top_spine_rule.rst |
 
 ## Status
 
@@ -65,18 +65,23 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
-* The top has no routed database. Run 28 (the spine's double width on M6 and M7 only) met setup and held hold at
-  +20 ps in every mode at global route, and its router fell to 31 faults in seven passes (run 26 had 437), but the
-  ninth pass was killed out of memory. Routing now stops after eight passes and leaves the rest to the ECO stage,
-  and run 28's route was started again (runs/top_spine_rule.rst). The top has had no sign-off run since run 19,
-  whose slack, electrical, IR, routing and DRC faults stay in `signoff/pending` until one runs.
-* The flow now keeps the lane row and the strip under it free of all but the AFE ports' buffers, and balances the
-  core_clk tree again on the global routes. Tried through global routing (run 29), this left no slew miss against
-  2 and a register spread of 142 ps against 266, with setup 13.4 ps short on the encoder's grant path. No top has
-  been built with it to the end.
-* Flat timing of the top with its eight lanes has not run on run 28. On run 19 it failed in func_a and func_b.
+* Run 28 is the first top since run 19 to be routed, repaired by the ECO stage and streamed (picture below). Its
+  route stage ended with 13 router faults and its ECO stage with 21, and on the final wires setup is met and hold
+  is -3.0 ps in func_a. Its core_clk tree spreads over 304 ps, since it was balanced on placement only. A whole
+  sign-off run of the top was started on it and had not ended at this commit, so slack, electrical, IR, routing and
+  DRC stay listed with run 19's figures and run 28's own (runs/top_spine_rule.rst).
+* Run 30 is the first top with the current flow: the lane row free of cells, the encoder's cells held at the centre
+  during global placement, the core_clk root under its port and the tree balanced again on the global routes. At
+  global route it meets setup (+35.8 ps) and hold (+20.3 ps) with no overflow and 2 slew misses, and the top's
+  core_clk sinks lie within 489.3 to 628.4 ps. Its detailed route was running at this commit
+  (runs/top_encoder_region.rst).
+* Flat timing of the top with its eight lanes has not run on runs 28 or 30. On run 19 it failed in func_a and func_b.
 * core_clk insertion and skew miss 600 ps and 100 ps. Three trunk designs have missed, and the trunk record sets
   out the floorplan change that would meet it (engines and SRAMs toward the centre).
+
+![Routed top of run 28, signal metal](runs/top_layout.png)
+
+The routed top of run 28 (1,419.28 x 104.49 um), drawn by `make top-layout-picture` from its GDS.
 
 The design is not signed off: the top has no passing sign-off run.
 
