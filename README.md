@@ -15,7 +15,7 @@ horizontal bars are the M6 power straps between the bands left to the top's rout
 
 ## Targets and results
 
-Figures come from commit COMMIT and the runs that its records name: the lane from run 24, which run 27 rebuilt
+Figures come from commit acd084e and the runs that its records name: the lane from run 24, which run 27 rebuilt
 with the same figures and the same passing sign-off run (runs/signoff.csv), and the top from run 28, built on that
 lane (routed, with the flow's timing on extracted wires in the ECO stage and the router's fault counts), and from run
 30 at global route, the first top built with the current flow. Items that only a whole sign-off run of the top
