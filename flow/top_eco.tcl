@@ -79,8 +79,10 @@ repair_design -slew_margin 10
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10
 set_case_analysis [expr {$::env(MODE) eq "shift"}] [get_ports {test_mode scan_en}]
+# sizing alone: a removed buffer or a cloned gate asks the incremental global route for a net whose pins it has no
+# segment to (GRT-0703 in run 30's first ECO stage)
 if {$::env(MODE) eq "func_a"} {
-  repair_timing -setup -skip_buffering -repair_tns 100
+  repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100
 }
 repair_timing -hold -hold_margin $hold_margin
 
