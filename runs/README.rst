@@ -10,7 +10,8 @@ for setup and FF for hold on global-route estimates, as are run 21's, run 23's (
 global routes, which were stopped) and run 25's (after its last session). Runs 26, 29 and 30 give the
 global-route figures after the last session, and run 26 the
 router's violation count at its last pass read. Run 28's figures are the final stage's on its extracted wires in
-func_a (hold at FF), with the router's count after the ECO stage. Run 19's DRC count is the router's, which sign-off's routing check repeats. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
+func_a (hold at FF), with the router's count after the ECO stage, and run 30's DRC count is the router's after its
+route stage. Run 19's DRC count is the router's, which sign-off's routing check repeats. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
 estimates.
 
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
@@ -45,7 +46,7 @@ run level what                           stage reached    WNS       TNS         
 27  lane  run 24 rebuilt, sign-off run   routed, GDS      +44.1 ps  0           +9.2 ps   0        0       6,743 um2 cells
 28  top   spine rule on M6 and M7        routed, ECO, GDS met       0           -3.0 ps   0        21      4,729 um2 cells
 29  top   trial: lane row, tree balanced global route     -13.4 ps  -13.4 ps    +20.3 ps  0        not run 4,684 um2 cells
-30  top   encoder region, root at port   global route     +35.8 ps  0           +20.3 ps  0        not run 4,762 um2 cells
+30  top   encoder region, root at port   detailed route   +35.8 ps  0           +20.3 ps  0        39      4,762 um2 cells
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
 
 Records:

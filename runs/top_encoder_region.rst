@@ -70,7 +70,33 @@ In run 30 both ends of the core_clk range are SRAM clock pins (``u_eyemap1`` at 
 over the 600 ps limit before the lanes' own core_clk latency is added, and the skew is 39 ps over 100 ps. The two
 slew misses (``u_link6/_826_/A`` and ``u_encoder/place12099/A``) are left to the ECO stage.
 
-Run 30's detailed route (``make top-route``, six threads, ending at iteration 7) read 16,738, 3,388 and 2,533
-violations after its first three passes, against 14,196, 2,957 and 2,472 in run 28, and was still running when this
-record was written. Not run on it yet: the rest of the route, the ECO stage, the final stage, the GDS and every
+Run 30 routed
+-------------
+
+Run 30's detailed route (``make top-route``, six threads, ending at iteration 7) read 16,738, 3,388, 2,533, 221, 70,
+43, 42 and 39 violations by pass (run 28: 14,196, 2,957, 2,472, 211, 55, 32, 31, 31), 19 of the last 39 shorts on M3
+and 6 Rect Only faults on M6 spine nets. Its peak was 13.0 GB.
+
+The ECO stage then read hold -29.6 ps in shift on the extracted wires and added 178 hold and 7 slew buffers. In
+func_b nothing was left to repair. In func_a setup read -58.9 ps (TNS -201.4 ps, 13 endpoints, the worst at
+``u_eyemap1/request_older``), against +35.8 ps at global route, and the session stopped inside ``repair_timing``:
+
+.. code-block:: text
+
+   [INFO RSZ-0099] Repairing 13 out of 13 (100.00%) violating endpoints...
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: top_eco.tcl, 84 GRT-0703
+
+The repair's unbuffer and clone moves change a net's pins, and the incremental global route that the stage keeps
+open then has no segment to the new pin. Rerun by hand on the same database with both moves skipped
+(``-skip_buffer_removal -skip_gate_cloning``, stopped before routing), the repair upsized four gates and read setup
+met on its estimates, so the stage now repairs setup by sizing alone (commit fe97d04). Run 30's ECO stage has not been
+run again with it.
+
+The failing path runs from the decoder's register ``u_decoder/_767_`` to engine 1's request register, and the decoder
+has the encoder's fault. After global placement only 31 of its 538 cells lay between x = 600 and 800 um, under the
+management pins, against 340 between 400 and 600 um and 146 between 800 and 1,000 um, and the path runs through ``u_decoder/_415_`` at x = 844.9 um,
+``_486_`` at 517.4 um, ``_492_`` at 930.2 um and ``_493_`` at 420.1 um before it heads west. A trial (run 31) puts
+the decoder's cells into the management pins' placement group with the encoder's, and was in global routing when
+this record was written. Not run on run 30: the ECO stage with the new repair, the final stage, the GDS and every
 sign-off check.

@@ -196,5 +196,45 @@ read without reduction, gives setup met and hold -3.0 ps in func_a, 38,517 top c
 at SS from 504.1 ps (the clock pin of ``u_eyemap2``'s SRAM) to 808.3 ps (``u_decoder/error_data[25]``), a spread of
 304.2 ps, since run 28's tree was balanced on placement estimates alone. The GDS was written and
 ``runs/top_layout.png`` is drawn from it. ``signoff run signoff/rxeq_top.toml --record -j 8`` was started on run 28
-at 00:32 and had not ended when this record was written.
+at 00:32.
+
+Run 28 in sign-off and the flat checks
+--------------------------------------
+
+The sign-off run had passed lock, size, design, structure, equiv, bench, crossings, coverage, gatesim, placement,
+grid, corners, power, macros, rtl, mutants, exceptions, constrained and sdc when this record was written, with its
+DRC in window 278 of the die's windows after an hour. Its other results on run 28:
+
+=========== ===================================================================================================
+check       result
+=========== ===================================================================================================
+slack       setup met in every mode and corner; hold -3.0 ps at FF in every mode,
+            ``u_eyemap6/output_word[8]`` QN to ``u_eyemap6/output_word[64]`` SI, 5 endpoints
+electrical  passes; sign-off asks for the pending row to be removed
+ir          passes: VDD 0.75% and VSS 0.80% against the top's 2.5% share (run 19: 2.78% and 2.99%)
+clocks      core_clk port skew 156 ps in func_a and func_b at SS against 100 ps
+            (``u_encoder/source_ready[4]`` at 758.6 ps, mean 602.6 ps)
+parasitics  3 spine nets with partial parasitics: ``core_clk_spine_west3_net``, ``core_clk_spine_west7_net``,
+            ``core_clk_spine_east6_net``
+routing     the same 3 nets open, 3 M3 spacing faults against VSS, Min_Area on M6 and M7 on two of those nets,
+            2 M3 shorts to VDD (``u_eyemap6/_1584_``, ``u_eyemap7/_1319_``)
+lvs         the 3 opens, and one short from VDD to those two nets
+=========== ===================================================================================================
+
+.. code-block:: text
+
+   fail opens: 3 of 41950 signal nets open: core_clk_spine_west3_net (core_clk_spine_west4/A on M1 at
+   360.963 94.905 um does not reach core_clk_u_lane2_delay0/A), ...
+
+The three open nets are spine nets that kept the double width through the ECO stage, whose route left Rect Only and
+Min_Area faults on them. Every spine net that lost the rule was routed closed. The double width has caused router
+faults in runs 26, 28 and now opens, so the next trial is the spine with the default width, or with wider spacing
+only.
+
+``make check-flat-timing`` (two threads) on run 28's final netlists and SPEF, with run 27's lane: func_a passes at
+SS (setup +39.4 ps, hold +20.1 ps) and fails at FF on the same hold path (-3.0 ps, 1 failure), and the decisions keep
+their window in every lane; func_b and shift had not ended when this record was written. ``make
+check-clock-tree-top``: func_a and func_b insertion 816.4 ps and skew 240.8 ps, shift 829.3 ps and 232.6 ps, against
+600 ps and 100 ps. In func_a the SRAM clock pins lie within 575.7 to 618.7 ps, the top's flip-flops within 583.1 to
+808.3 ps and the lanes' registers within 674.5 to 816.4 ps.
 

@@ -15,12 +15,12 @@ horizontal bars are the M6 power straps between the bands left to the top's rout
 
 ## Targets and results
 
-Figures come from commit acd084e and the runs that its records name: the lane from run 24, which run 27 rebuilt
+Figures come from commit COMMIT and the runs that its records name: the lane from run 24, which run 27 rebuilt
 with the same figures and the same passing sign-off run (runs/signoff.csv), and the top from run 28, built on that
-lane (routed, with the flow's timing on extracted wires in the ECO stage and the router's fault counts), and from run
-30 at global route, the first top built with the current flow. Items that only a whole sign-off run of the top
-measures still come from run 19, the last top with one, which is built on run 17's lane. The top's figures rest on
-the lane's Liberty views and the SRAM's typical-only Liberty, and are estimates where they depend on either.
+lane, whose sign-off run had ended every check but DRC at that commit, and from run 30 (routed, its ECO stage
+stopped), the first top built with the current flow. DRC of the top comes from run 19, the last top with a whole
+sign-off run. The top's figures rest on the lane's Liberty views and the SRAM's typical-only Liberty, and are
+estimates where they depend on either.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -30,20 +30,20 @@ the lane's Liberty views and the SRAM's typical-only Liberty, and are estimates 
 | lane setup and hold slack | at least 0 | setup +44.1 ps (func_a, SS), hold +9.2 ps, worst over every mode and corner (run 24) | runs/signoff.csv |
 | rx insertion, lane pin through the switch | at most 350 ps | 266.0 ps (func_a), 265.8 ps (func_b), 288.8 ps (shift), SS with derates (run 24) | lane_outline_fixed.rst |
 | rx skew, each mode | at most 80 ps | 14.3 ps in each mode (run 24) | lane_outline_fixed.rst |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | at global route, SS, the top's sinks: 489.3 to 628.4 ps (skew 139.1 ps) in run 30 with the root under the core_clk port, 594.0 to 736.0 ps in the trial run 29; flat over every sink, run 19: 915.6 ps and 202.7 ps; three trunk designs have missed 600 ps | checks_clock_tree.rst, top_encoder_region.rst |
-| top sign-off | SIGNOFF PASS | not run on run 28 or 30; run 19 fails (slack, electrical, ir, routing, drc) | top_route.rst |
-| top setup and hold slack | at least 0 | run 28 on its extracted routed wires in the ECO stage: setup met and hold at least +12.8 ps in every mode; run 30 at global route: setup +35.8 ps (func_a, SS), hold +20.3 ps (FF); run 19 (whole sign-off run): setup -29.9 ps, hold -7.6 ps | top_spine_rule.rst, top_encoder_region.rst |
-| flat timing, top with eight lanes | at least 0 | not yet run on runs 28 and 30; top of run 19 with run 21's lane: shift passes, func_a and func_b fail by -29.9 ps setup (the encoder path of run 19, a register since) and -49.4 ps hold (lane links into the lanes' core_clk registers) | lane_scan_order.rst, checks_flat_timing.rst |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | run 28, flat over every sink at SS: 816.4 ps and 240.8 ps (func_a and func_b), 829.3 ps and 232.6 ps (shift), its tree balanced on placement only; run 30 at global route, the top's sinks: 489.3 to 628.4 ps, skew 139.1 ps, with the root under the core_clk port; three trunk designs have missed 600 ps | top_spine_rule.rst, top_encoder_region.rst, checks_clock_tree.rst |
+| top sign-off | SIGNOFF PASS | run 28's sign-off run, every check but DRC ended: fails slack (hold -3.0 ps), parasitics, routing, lvs (3 open spine nets, one VDD short) and clocks (core_clk port skew 156 ps); electrical and IR pass | top_spine_rule.rst |
+| top setup and hold slack | at least 0 | run 28, sign-off: setup met in every mode and corner, hold -3.0 ps at FF on one eye-map scan path; run 30 in its ECO stage on extracted wires: setup -58.9 ps (decoder to engine 1) before the repair stopped | top_spine_rule.rst, top_encoder_region.rst |
+| flat timing, top with eight lanes | at least 0 | run 28 with run 27's lane: func_a passes at SS (setup +39.4 ps, hold +20.1 ps), fails at FF (hold -3.0 ps, the same scan path); func_b and shift had not ended | top_spine_rule.rst, checks_flat_timing.rst |
 | lane size | about 28,000 cells | 49,216 cells at synthesis (FFE_TAPS = 2), 52,598 routed (runs 24 and 27) | lane_ffe_taps.rst, runs/signoff.csv |
 | lane outline | 1.6:1, long edge south, 54% start | 139.27 x 87.21 um (12,145 um2), 53.9% start (run 24) | lane_outline_fixed.rst |
 | top die, channels | channels at most 10 um | 1,419.28 x 104.49 um (148,301 um2), 8.04 um channels | doc/physical.rst |
 | SLVT share | at most 28% of cells | 0% at both levels (LVT only), lane of run 24 and top of run 19 | check-slvt |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.235% (VDD) and 0.217% (VSS) (run 24); top 2.78% (VDD) and 2.99% (VSS) in run 19, 1.84% and 1.68% on run 19's database with the grid now in the flow | runs/signoff.csv, top_grid_ir.rst |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.235% (VDD) and 0.217% (VSS) (run 24); top 0.75% (VDD) and 0.80% (VSS) in run 28's sign-off run, with the grid's M8 at 6.4 um (run 19: 2.78% and 2.99%) | runs/signoff.csv, top_spine_rule.rst, top_grid_ir.rst |
 | rate switch, narrowest pulse | at least 450 ps | 487 ps (SS) and 494 ps (FF) at the switch's output in the lane bench on run 27's routed netlist with its SDF; 488 and 494 ps in the switch alone, 40 switches each | checks_rate_switch.rst |
 | rate switch, decisions match again | within 2,000 cycles | from word 0 of the new mode, 19 edges after rate_sel changes, on run 27's routed netlist with its SS and FF delays (short form of the run: A to B to A at two phases and a switch in a margin dwell) | checks_rate_switch.rst |
 | coverage, lines and branches | at least 90% | lane 96.7% and 96.3%; top's own modules 100% | signoff coverage |
 | scan chains | lane six, top four, at most 1,000 each | lane 792 to 798 (run 24), each through one lockup latch from its rx to its core_clk flip-flops; top four of 960 (run 19) | lane_outline_fixed.rst, checks_scan_shift.rst |
-| DRC, LVS | no error beyond a stock block's | lane clean (run 24); top of run 19 fails DRC (V6 in the grid, fixed in the flow; M4 markers from the first GDS merge, fixed; 2 M3 faults), LVS passes on the GDS streamed again (`--only`); run 28 routed and streamed: 13 router faults after the route stage, 21 after the ECO stage (M1 to M3 spacing and shorts, Rect Only on spine nets), sign-off's DRC not yet ended on it | top_route.rst, top_grid_ir.rst, top_spine_rule.rst |
+| DRC, LVS | no error beyond a stock block's | lane clean (run 24); top of run 19 fails DRC (V6 in the grid, fixed in the flow; M4 markers from the first GDS merge, fixed; 2 M3 faults); run 28: LVS fails on 3 open spine nets and one VDD short, sign-off's DRC had not ended at this commit (router: 13 faults after the route stage, 21 after the ECO stage) | top_route.rst, top_grid_ir.rst, top_spine_rule.rst |
 
 ## Status
 
@@ -66,16 +66,17 @@ Closed:
 Open, each listed in `signoff/pending` with its figure:
 
 * Run 28 is the first top since run 19 to be routed, repaired by the ECO stage and streamed (picture below). Its
-  route stage ended with 13 router faults and its ECO stage with 21, and on the final wires setup is met and hold
-  is -3.0 ps in func_a. Its core_clk tree spreads over 304 ps, since it was balanced on placement only. A whole
-  sign-off run of the top was started on it and had not ended at this commit, so slack, electrical, IR, routing and
-  DRC stay listed with run 19's figures and run 28's own (runs/top_spine_rule.rst).
-* Run 30 is the first top with the current flow: the lane row free of cells, the encoder's cells held at the centre
-  during global placement, the core_clk root under its port and the tree balanced again on the global routes. At
-  global route it meets setup (+35.8 ps) and hold (+20.3 ps) with no overflow and 2 slew misses, and the top's
-  core_clk sinks lie within 489.3 to 628.4 ps. Its detailed route was running at this commit
-  (runs/top_encoder_region.rst).
-* Flat timing of the top with its eight lanes has not run on runs 28 or 30. On run 19 it failed in func_a and func_b.
+  sign-off run, started at 00:32 on 2026-12-22, had ended every check but DRC at this commit. Setup is met in every
+  mode and corner, electrical and static IR drop pass (0.75% and 0.80%), and it fails hold by 3.0 ps on one scan
+  path, core_clk port skew (156 ps), and routing, parasitics and LVS on three spine nets that kept the double width
+  and were left open, and on two M3 shorts to VDD (runs/top_spine_rule.rst). Flat timing passes func_a at SS and
+  fails at FF by the same 3.0 ps.
+* Run 30 is the first top with the current flow (the lane row free of cells, the encoder's cells held at the centre
+  during global placement, the core_clk root under its port, the tree balanced again on the global routes). It met
+  setup (+35.8 ps) and hold at global route and routed to 39 faults, but on its extracted wires setup misses by
+  58.9 ps from the decoder to engine 1, whose gates placement spread over the die as it had the encoder's, and its
+  ECO stage stopped on a tool error in the repair, which the flow now avoids. A trial with the decoder held at the
+  centre too (run 31) was in global routing at this commit (runs/top_encoder_region.rst).
 * core_clk insertion and skew miss 600 ps and 100 ps. Three trunk designs have missed, and the trunk record sets
   out the floorplan change that would meet it (engines and SRAMs toward the centre).
 
