@@ -15,7 +15,7 @@ horizontal bars are the M6 power straps between the bands left to the top's rout
 
 ## Targets and results
 
-Figures come from commit COMMIT and the runs that its records name: the lane from run 24, which run 27 rebuilt
+Figures come from commit 90c9177 and the runs that its records name: the lane from run 24, which run 27 rebuilt
 with the same figures and the same passing sign-off run (runs/signoff.csv), and the top from run 28, built on that
 lane, whose sign-off run had ended every check but DRC at that commit, and from run 30 (routed, its ECO stage
 stopped), the first top built with the current flow. DRC of the top comes from run 19, the last top with a whole
