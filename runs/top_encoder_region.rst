@@ -96,7 +96,10 @@ run again with it.
 The failing path runs from the decoder's register ``u_decoder/_767_`` to engine 1's request register, and the decoder
 has the encoder's fault. After global placement only 31 of its 538 cells lay between x = 600 and 800 um, under the
 management pins, against 340 between 400 and 600 um and 146 between 800 and 1,000 um, and the path runs through ``u_decoder/_415_`` at x = 844.9 um,
-``_486_`` at 517.4 um, ``_492_`` at 930.2 um and ``_493_`` at 420.1 um before it heads west. A trial (run 31) puts
-the decoder's cells into the management pins' placement group with the encoder's, and was in global routing when
-this record was written. Not run on run 30: the ECO stage with the new repair, the final stage, the GDS and every
+``_486_`` at 517.4 um, ``_492_`` at 930.2 um and ``_493_`` at 420.1 um before it heads west. A trial (run 31, four threads) puts
+the decoder's cells into the management pins' placement group with the encoder's. After its first global-route
+session setup is met with the worst core_clk path at +223.1 ps (``u_eyemap1/output_index[1]`` to the encoder), against
++3.3 ps from the decoder to ``u_eyemap3`` in run 30 at the same point, hold is +19.9 ps and the top has 38,099 cells
+(run 30: 40,476). The trial's other sessions had not ended when this record was written, and its edit is not yet in
+the flow. Not run on run 30: the ECO stage with the new repair, the final stage, the GDS and every
 sign-off check.

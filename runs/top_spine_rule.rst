@@ -201,9 +201,13 @@ at 00:32.
 Run 28 in sign-off and the flat checks
 --------------------------------------
 
-The sign-off run had passed lock, size, design, structure, equiv, bench, crossings, coverage, gatesim, placement,
-grid, corners, power, macros, rtl, mutants, exceptions, constrained and sdc when this record was written, with its
-DRC in window 278 of the die's windows after an hour. Its other results on run 28:
+The run ended at 02:04 with ``SIGNOFF FAIL rxeq_top (not signed off): 20 passed; failed: ir, lvs, parasitics,
+clocks, electrical, levels; open: routing, drc, slack``. The ir and electrical checks failed only because their
+pending rows had nothing left under them, and those rows were removed. ``levels`` failed because no sign-off run of
+the lane was found under build/signoff, although run 27's passed on the same GDS. ``make signoff`` runs the lane
+before the top.
+Its figures went into runs/signoff.csv (setup +51.3 ps, hold -3.0 ps, 4,729 um2 of cells, 585 mm of wire, 43.2 mW).
+The results on run 28:
 
 =========== ===================================================================================================
 check       result
@@ -219,6 +223,8 @@ parasitics  3 spine nets with partial parasitics: ``core_clk_spine_west3_net``, 
 routing     the same 3 nets open, 3 M3 spacing faults against VSS, Min_Area on M6 and M7 on two of those nets,
             2 M3 shorts to VDD (``u_eyemap6/_1584_``, ``u_eyemap7/_1319_``)
 lvs         the 3 opens, and one short from VDD to those two nets
+drc         313 of the die's 1,562 windows: M6.W.3 (20) and M7.W.3 (24), "width may not be an even integer
+            multiple of its minimum width", on the spine's wires; no V6 and no M4 marker
 =========== ===================================================================================================
 
 .. code-block:: text
@@ -227,13 +233,14 @@ lvs         the 3 opens, and one short from VDD to those two nets
    360.963 94.905 um does not reach core_clk_u_lane2_delay0/A), ...
 
 The three open nets are spine nets that kept the double width through the ECO stage, whose route left Rect Only and
-Min_Area faults on them. Every spine net that lost the rule was routed closed. The double width has caused router
-faults in runs 26, 28 and now opens, so the next trial is the spine with the default width, or with wider spacing
-only.
+Min_Area faults on them. Every spine net that lost the rule was routed closed. The kit's deck also forbids a width that is an even multiple of the
+minimum on M6 and M7, so the double width itself is illegal there. It has caused router faults in runs 26 and 28,
+opens in run 28 and these DRC markers, so the next trial is the spine with the default width, or three times it, with
+the wider spacing.
 
-``make check-flat-timing`` (two threads) on run 28's final netlists and SPEF, with run 27's lane: func_a passes at
-SS (setup +39.4 ps, hold +20.1 ps) and fails at FF on the same hold path (-3.0 ps, 1 failure), and the decisions keep
-their window in every lane; func_b and shift had not ended when this record was written. ``make
+``make check-flat-timing`` (two threads) on run 28's final netlists and SPEF, with run 27's lane: every mode passes at
+SS (setup +39.4 ps in func_a, +65.1 ps in func_b and +242.9 ps in shift, hold at least +20.1 ps) and fails at FF on
+the same hold path (-3.0 ps, 1 failure in each mode), and the decisions keep their window in every lane. ``make
 check-clock-tree-top``: func_a and func_b insertion 816.4 ps and skew 240.8 ps, shift 829.3 ps and 232.6 ps, against
 600 ps and 100 ps. In func_a the SRAM clock pins lie within 575.7 to 618.7 ps, the top's flip-flops within 583.1 to
 808.3 ps and the lanes' registers within 674.5 to 816.4 ps.

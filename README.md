@@ -15,12 +15,11 @@ horizontal bars are the M6 power straps between the bands left to the top's rout
 
 ## Targets and results
 
-Figures come from commit 90c9177 and the runs that its records name: the lane from run 24, which run 27 rebuilt
-with the same figures and the same passing sign-off run (runs/signoff.csv), and the top from run 28, built on that
-lane, whose sign-off run had ended every check but DRC at that commit, and from run 30 (routed, its ECO stage
-stopped), the first top built with the current flow. DRC of the top comes from run 19, the last top with a whole
-sign-off run. The top's figures rest on the lane's Liberty views and the SRAM's typical-only Liberty, and are
-estimates where they depend on either.
+Figures come from commit COMMIT and the runs that its records name: the lane from run 24, which run 27 rebuilt
+with the same figures and the same passing sign-off run (runs/signoff.csv), the top from run 28, built on that lane,
+with its whole sign-off run (runs/signoff.csv) and flat checks, and from run 30 (routed, its ECO stage stopped), the
+first top built with the current flow. The top's figures rest on the lane's Liberty views and the SRAM's
+typical-only Liberty, and are estimates where they depend on either.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,9 +30,9 @@ estimates where they depend on either.
 | rx insertion, lane pin through the switch | at most 350 ps | 266.0 ps (func_a), 265.8 ps (func_b), 288.8 ps (shift), SS with derates (run 24) | lane_outline_fixed.rst |
 | rx skew, each mode | at most 80 ps | 14.3 ps in each mode (run 24) | lane_outline_fixed.rst |
 | core_clk insertion and skew, flat | 600 ps, 100 ps | run 28, flat over every sink at SS: 816.4 ps and 240.8 ps (func_a and func_b), 829.3 ps and 232.6 ps (shift), its tree balanced on placement only; run 30 at global route, the top's sinks: 489.3 to 628.4 ps, skew 139.1 ps, with the root under the core_clk port; three trunk designs have missed 600 ps | top_spine_rule.rst, top_encoder_region.rst, checks_clock_tree.rst |
-| top sign-off | SIGNOFF PASS | run 28's sign-off run, every check but DRC ended: fails slack (hold -3.0 ps), parasitics, routing, lvs (3 open spine nets, one VDD short) and clocks (core_clk port skew 156 ps); electrical and IR pass | top_spine_rule.rst |
-| top setup and hold slack | at least 0 | run 28, sign-off: setup met in every mode and corner, hold -3.0 ps at FF on one eye-map scan path; run 30 in its ECO stage on extracted wires: setup -58.9 ps (decoder to engine 1) before the repair stopped | top_spine_rule.rst, top_encoder_region.rst |
-| flat timing, top with eight lanes | at least 0 | run 28 with run 27's lane: func_a passes at SS (setup +39.4 ps, hold +20.1 ps), fails at FF (hold -3.0 ps, the same scan path); func_b and shift had not ended | top_spine_rule.rst, checks_flat_timing.rst |
+| top sign-off | SIGNOFF PASS | run 28: SIGNOFF FAIL, 20 checks passed; fails slack (hold -3.0 ps), parasitics, routing, lvs (3 open spine nets, one VDD short), drc (M6.W.3 and M7.W.3 on the spine's double width), clocks (core_clk port skew 156 ps) and levels (no lane run kept); electrical and IR pass | top_spine_rule.rst, runs/signoff.csv |
+| top setup and hold slack | at least 0 | run 28, sign-off: setup +51.3 ps, hold -3.0 ps at FF on one eye-map scan path; run 30 in its ECO stage on extracted wires: setup -58.9 ps (decoder to engine 1) before the repair stopped | runs/signoff.csv, top_spine_rule.rst, top_encoder_region.rst |
+| flat timing, top with eight lanes | at least 0 | run 28 with run 27's lane: every mode passes at SS (setup at least +39.4 ps, hold at least +20.1 ps) and fails at FF by 3.0 ps of hold on one eye-map scan path | top_spine_rule.rst, checks_flat_timing.rst |
 | lane size | about 28,000 cells | 49,216 cells at synthesis (FFE_TAPS = 2), 52,598 routed (runs 24 and 27) | lane_ffe_taps.rst, runs/signoff.csv |
 | lane outline | 1.6:1, long edge south, 54% start | 139.27 x 87.21 um (12,145 um2), 53.9% start (run 24) | lane_outline_fixed.rst |
 | top die, channels | channels at most 10 um | 1,419.28 x 104.49 um (148,301 um2), 8.04 um channels | doc/physical.rst |
@@ -43,7 +42,7 @@ estimates where they depend on either.
 | rate switch, decisions match again | within 2,000 cycles | from word 0 of the new mode, 19 edges after rate_sel changes, on run 27's routed netlist with its SS and FF delays (short form of the run: A to B to A at two phases and a switch in a margin dwell) | checks_rate_switch.rst |
 | coverage, lines and branches | at least 90% | lane 96.7% and 96.3%; top's own modules 100% | signoff coverage |
 | scan chains | lane six, top four, at most 1,000 each | lane 792 to 798 (run 24), each through one lockup latch from its rx to its core_clk flip-flops; top four of 960 (run 19) | lane_outline_fixed.rst, checks_scan_shift.rst |
-| DRC, LVS | no error beyond a stock block's | lane clean (run 24); top of run 19 fails DRC (V6 in the grid, fixed in the flow; M4 markers from the first GDS merge, fixed; 2 M3 faults); run 28: LVS fails on 3 open spine nets and one VDD short, sign-off's DRC had not ended at this commit (router: 13 faults after the route stage, 21 after the ECO stage) | top_route.rst, top_grid_ir.rst, top_spine_rule.rst |
+| DRC, LVS | no error beyond a stock block's | lane clean (run 24); run 28: DRC on 313 of 1,562 windows fails M6.W.3 (20) and M7.W.3 (24) on the spine's double width, with none of run 19's V6 and M4 markers left; LVS fails on 3 open spine nets and one VDD short | top_spine_rule.rst, top_grid_ir.rst |
 
 ## Status
 
@@ -66,17 +65,18 @@ Closed:
 Open, each listed in `signoff/pending` with its figure:
 
 * Run 28 is the first top since run 19 to be routed, repaired by the ECO stage and streamed (picture below). Its
-  sign-off run, started at 00:32 on 2026-12-22, had ended every check but DRC at this commit. Setup is met in every
-  mode and corner, electrical and static IR drop pass (0.75% and 0.80%), and it fails hold by 3.0 ps on one scan
-  path, core_clk port skew (156 ps), and routing, parasitics and LVS on three spine nets that kept the double width
-  and were left open, and on two M3 shorts to VDD (runs/top_spine_rule.rst). Flat timing passes func_a at SS and
-  fails at FF by the same 3.0 ps.
+  whole sign-off run gives SIGNOFF FAIL with 20 checks passed. Setup is met in every mode and corner, and electrical
+  and static IR drop pass (0.75% and 0.80%). It fails hold by 3.0 ps on one scan path, core_clk port skew (156 ps),
+  routing, parasitics and LVS on three spine nets that kept the double width and were left open and on two M3
+  shorts to VDD, DRC on that double width (M6.W.3, M7.W.3), and levels, since no lane run was kept beside it
+  (runs/top_spine_rule.rst). Flat timing passes every mode at SS and fails at FF by the same 3.0 ps.
 * Run 30 is the first top with the current flow (the lane row free of cells, the encoder's cells held at the centre
   during global placement, the core_clk root under its port, the tree balanced again on the global routes). It met
   setup (+35.8 ps) and hold at global route and routed to 39 faults, but on its extracted wires setup misses by
   58.9 ps from the decoder to engine 1, whose gates placement spread over the die as it had the encoder's, and its
   ECO stage stopped on a tool error in the repair, which the flow now avoids. A trial with the decoder held at the
-  centre too (run 31) was in global routing at this commit (runs/top_encoder_region.rst).
+  centre too (run 31) met setup with +223 ps on the worst core_clk path after its first global-route session
+  (runs/top_encoder_region.rst).
 * core_clk insertion and skew miss 600 ps and 100 ps. Three trunk designs have missed, and the trunk record sets
   out the floorplan change that would meet it (engines and SRAMs toward the centre).
 
