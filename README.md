@@ -15,7 +15,7 @@ horizontal bars are the M6 power straps between the bands left to the top's rout
 
 ## Targets and results
 
-Figures come from commit COMMIT and the runs that its records name: the lane from run 24, which run 27 rebuilt
+Figures come from commit 0bdb9d9 and the runs that its records name: the lane from run 24, which run 27 rebuilt
 with the same figures and the same passing sign-off run (runs/signoff.csv), the top from run 28, built on that lane,
 with its whole sign-off run (runs/signoff.csv) and flat checks, and from run 30 (routed, its ECO stage stopped), the
 first top built with the current flow. The top's figures rest on the lane's Liberty views and the SRAM's
