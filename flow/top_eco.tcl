@@ -127,6 +127,50 @@ foreach net [$block getNets] {
     dict set changed [$net getName] $net
   }
 }
+
+# signal nets of the cells beside a new, resized or moved cell in its row lose their wires too. the router keeps the access
+# points of unchanged cells, and in run 34 three scan pins beside new hold buffers were left without one (DRT-1231).
+set micron [$block getDbUnitsPerMicron]
+set bin [expr {5 * $micron}]
+set reach_x [expr {$micron / 5}]
+set reach_y -1
+set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+}
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [dict get $locations $name] eq [$inst getLocation]} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach_x}]
+  set x1 [expr {[$box xMax] + $reach_x}]
+  set y0 [expr {[$box yMin] - $reach_y}]
+  set y1 [expr {[$box yMax] + $reach_y}]
+  for {set column [expr {$x0 / $bin - 1}]} {$column <= $x1 / $bin} {incr column} {
+    for {set row [expr {$y0 / $bin - 1}]} {$row <= $y1 / $bin} {incr row} {
+      if {![dict exists $bins $column,$row]} continue
+      foreach other [dict get $bins $column,$row] {
+        set other_box [$other getBBox]
+        if {[$other_box xMin] > $x1 || [$other_box xMax] < $x0 || [$other_box yMin] > $y1 || [$other_box yMax] < $y0} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+          if {![dict exists $changed [$net getName]]} {
+            dict set changed [$net getName] $net
+            incr neighbour_nets
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco $::env(MODE): $neighbour_nets signal nets of neighbouring cells to route again"
+
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -150,11 +194,11 @@ global_route -end_incremental -resistance_aware \
   -congestion_report_file $::env(LEVEL_DIR)/$::env(RESULT)_congestion.rpt
 
 # the last session routes what every session changed
-# a pin without an access point (DRT-1231) can sit on a net that no repair touched, so that net loses its wires and
-# routing starts again, at most twice. eight passes, as in the route stage, keep the router off stubborn tiles.
+# should a pin still have no access point (DRT-1231), every signal wire goes and the router starts again from the
+# guides. eight passes, as in the route stage, keep the router off stubborn tiles.
 if {$route} {
   set drc_report $::env(LEVEL_DIR)/$::env(RESULT)_drc.rpt
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
       detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter 7 -verbose 1
@@ -162,10 +206,10 @@ if {$route} {
     set log [utl::teeStringEnd]
     if {!$failed} break
     set blocked [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt == 3 || [llength $blocked] == 0} { error "detailed routing failed: $message" }
-    foreach {match pin} $blocked {
-      set net [[$block findITerm $pin] getNet]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {$attempt == 2 || [llength $blocked] == 0} { error "detailed routing failed: $message" }
+    puts "eco: [expr {[llength $blocked] / 2}] pins without an access point, every signal wire routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
   }
   if {![design_is_routed -verbose]} { error "nets are left without routing" }
