@@ -128,8 +128,8 @@ foreach net [$block getNets] {
   }
 }
 
-# signal nets of the cells beside a new, resized or moved cell in its row lose their wires too. the router keeps the access
-# points of unchanged cells, and in run 34 three scan pins beside new hold buffers were left without one (DRT-1231).
+# signal nets of the cells beside a new, resized or moved cell in its row lose their wires too. in run 34 three scan
+# pins beside new hold buffers were left without an access point (DRT-1231) while their nets kept their wires.
 set micron [$block getDbUnitsPerMicron]
 set bin [expr {5 * $micron}]
 set reach_x [expr {$micron / 5}]

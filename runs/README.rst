@@ -11,7 +11,8 @@ global routes, which were stopped) and run 25's (after its last session). Runs 2
 global-route figures after the last session, and run 26 the
 router's violation count at its last pass read. Run 28's and run 33's figures are the final stage's on their
 extracted wires in func_a (hold at FF), with the router's count after the ECO stage, run 32 was stopped in its
-second global-route session, run 34's are its global route's with the router's count after its route stage, and run 30's DRC count is the router's after its
+second global-route session, run 34's are its global route's with the router's count after its route stage, run 35's are its final stage's on
+extracted wires in func_a (hold at FF) with the router's count after its ECO stage, and run 30's DRC count is the router's after its
 route stage. Run 19's DRC count is the router's, which sign-off's routing check repeats. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
 estimates.
 
@@ -52,6 +53,7 @@ run level what                           stage reached    WNS       TNS         
 32  top   spine at the default width     global route     not read  not read    not read  not read not run
 33  top   two-cut stacks, ECO margin     routed, ECO, GDS met       0           +16.3 ps  0        0       4,715 um2 cells
 34  top   shift output margin, clean     ECO stage failed met       0           +19.9 ps  0        0       global route, 38,890 cells
+35  top   ECO neighbours, clean rebuild  ECO route faults met       0           +16.7 ps  0        492     4,747 um2 cells
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
 
 Records:
@@ -87,6 +89,8 @@ Records:
 * ``top_encoder_region.rst`` (run 30): the encoder's cells held at the centre in global placement and the core_clk
   tree rooted under its port.
 * ``top_shift_outputs.rst`` (run 34): the clean rebuild, and shift hold at the outputs of the top's own registers.
+* ``top_eco_pin_access.rst`` (run 35): the ECO route's scan pins without an access point, and the route from the
+  guides that stopped at 492 faults.
 * ``top_grid_stacks.rst`` (runs 31 to 33): the decoder held at the centre too, the spine at the default width, the
   grid's stacks from the followpins cut to two columns, and the ECO stage's hold margin.
 * ``top_global_route_spef.rst`` (runs 25 and 26): repairs at global route from the routes' parasitics read back from

@@ -72,7 +72,9 @@ Open, each listed in `signoff/pending` with its figure:
   kept when the machine was replaced. Run 34, the first build from a clean checkout, rebuilt the lane with exactly
   run 27's figures and a passing sign-off run, and routed the top with no fault, but its ECO stage's route stopped three times on
   scan pins without an access point (DRT-1231), so run 34 has no final database, sign-off run or flat checks
-  (runs/top_shift_outputs.rst).
+  (runs/top_shift_outputs.rst). Run 35 repeated the build with the lane's figures and sign-off pass again; its ECO
+  route met one of the same pins, routed again from the guides without that error, and stopped with 492 shorts and
+  spacing faults on M2 and M3, so the top still has no clean final database (runs/top_eco_pin_access.rst).
 * core_clk insertion misses 600 ps (659.0 ps in func_a and func_b, 762.3 ps in shift), and the shift skew misses
   100 ps (135.0 ps). Three trunk designs have missed, and runs/top_clock_trunk.rst sets out the floorplan change that
   would meet it (engines and SRAMs toward the centre).
