@@ -68,16 +68,33 @@ violations after pass                       route stage              ECO, all wi
 
 Passes 5 to 7 took under a second each, where the route stage's took one to two and a half minutes, so the router
 left the remaining faults alone. They are ordinary shorts and spacing faults on M2 and M3 between signal nets and
-with the rails (264 metal spacing, 114 shorts, 71 end-of-line keep-out), spread over the die. A second route
-that starts from this database in a session of its own was started to see whether the router repairs them there.
-Its result is given below.
+with the rails (264 metal spacing, 114 shorts, 71 end-of-line keep-out), spread over the die. A second route that
+starts from this database in a session of its own (six threads, outside the flow) brought them from 492 to 263 in its
+first pass, so the router does repair them there. It was stopped in its second pass when the session ended, and its
+database was not kept.
 
 Final stage on the faulty routes
 --------------------------------
 
 The final stage ran on the ECO database as it was. Its figures on the extracted wires in func_a are setup met and
-hold +16.7 ps at FF, with 39,539 cells (4,747.0 um2). They are read on routes with 492 faults and are not sign-off
-figures. No sign-off run of the top was made in run 35.
+hold +16.7 ps at FF, with 39,539 cells (4,747.0 um2). The project's own checks then ran on its netlist and SPEF with
+run 35's lane:
+
+=========================================== ======================== ========================
+check                                       run 33                   run 35
+=========================================== ======================== ========================
+flat timing func_a, setup SS, hold FF       pass                     +40.4 ps, +7.5 ps
+flat timing func_b, setup SS, hold FF       pass                     +203.8 ps, +7.5 ps
+flat timing shift, hold SS and FF           -42.9 ps, -56.6 ps       +25.5 ps, +7.5 ps
+core_clk insertion and skew, func_a         659.0 ps, 69.8 ps        655.6 ps, 73.5 ps
+core_clk insertion and skew, shift          762.3 ps, 135.0 ps       776.8 ps, 155.0 ps
+scan shift, 52 chains                       1,093 cycles             1,093 cycles, pass
+SLVT share                                  0%                       0% of 39,539 cells
+=========================================== ======================== ========================
+
+The shift output margin of run 34's flow (``runs/top_shift_outputs.rst``) closes the flat shift hold check. Every
+figure here is read on routes with 492 faults, so none is a sign-off figure, and no sign-off run of the top was made
+in run 35.
 
 Next
 ----
@@ -85,4 +102,4 @@ Next
 Read the access of ``u_eyemap5/work_word[119]`` SI beside ``hold26342`` on the func_b session's database, where the
 layout of both is final, for example by running pin access alone and listing that pin's access points and the
 shapes of the new cell that cover them. Until then the window of the neighbour step should take in the rows above
-and below, and the stage's own route should not be followed by a second ``detailed_route`` in the same session.
+and below, and a route that stops improving should be continued in a session of its own, which repaired half of the faults here.

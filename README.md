@@ -78,10 +78,10 @@ Open, each listed in `signoff/pending` with its figure:
 * core_clk insertion misses 600 ps (659.0 ps in func_a and func_b, 762.3 ps in shift), and the shift skew misses
   100 ps (135.0 ps). Three trunk designs have missed, and runs/top_clock_trunk.rst sets out the floorplan change that
   would meet it (engines and SRAMs toward the centre).
-* Flat timing of shift fails hold at the management outputs by 56.6 ps at FF. The shift mode's output delays are
-  set against the mean scan_clk arrival at the registers, which sign-off takes over the top's registers and the flat
-  check over the die's, whose lanes see scan_clk about 70 ps later. The flow now repairs those outputs 100 ps
-  harder in shift (run 34), and its effect is not yet measured.
+* Flat timing of run 33 failed shift hold at the management outputs by 56.6 ps at FF. The flow now repairs those
+  outputs 100 ps harder in shift, and run 35's flat check passes every mode at SS and FF (shift hold +25.5 ps at SS
+  and +7.5 ps at FF), but on routes that still carry the ECO route's faults, so it stays listed until it passes on a
+  clean database.
 
 ![Routed top of run 33, signal metal](runs/top_layout.png)
 
