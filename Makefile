@@ -209,7 +209,7 @@ lane-abstract: $(LANE)/6_final.odb
 # the lane's own RTL stays out, or its parameter would be passed to the Liberty cell that stands in for it.
 .PHONY: top top-synth top-floorplan top-scan-replace top-pdn top-global-place top-scan-stitch top-place top-timing \
 	top-picture top-layout-picture top-check-floorplan top-cts top-repair top-global-route top-route top-eco \
-	top-final top-gds top-bumps
+	top-eco-route top-final top-gds top-bumps
 
 top: $(TOP)/6_final.gds
 
@@ -290,9 +290,12 @@ $(TOP)/6_2_route.odb: $(TOP)/6_1_global_route.odb $(call stamp,flow/top_route.tc
 	$(MAKE) top-route
 
 # then hold, slew and setup on the extracted wires
-$(TOP)/6_3_eco.odb: $(TOP)/6_2_route.odb \
+$(TOP)/6_3_3_eco_func_a.odb: $(TOP)/6_2_route.odb \
 	$(call stamp,flow/top_eco.tcl flow/top_lane_row.tcl $(foreach mode,$(MODES),constraints/rxeq_top_$(mode).sdc))
 	$(MAKE) top-eco
+
+$(TOP)/6_3_eco.odb: $(TOP)/6_3_3_eco_func_a.odb $(call stamp,flow/top_eco_route.tcl)
+	$(MAKE) top-eco-route
 
 $(addprefix $(TOP)/6_final.,odb def v spef) &: $(TOP)/6_3_eco.odb $(call stamp,flow/top_final.tcl)
 	$(MAKE) top-final
@@ -324,16 +327,21 @@ ROUTE_CORES ?= 12
 top-route: $(TOP)/6_1_global_route.odb
 	$(call OPENROAD,$(TOP),flow/top_route.tcl,6_2_route,$(TOP_MACROS) NUM_CORES=$(ROUTE_CORES))
 
-# one mode a session, as at global route, and one detailed route in the last: its first pass takes as long as in a
-# whole route (about 45 minutes at eight threads in run 28), because only the later passes skip regions without
-# violations
+# one mode a session, as at global route, then one detailed route of all that they changed: its first pass takes as
+# long as in a whole route (about 45 minutes at eight threads in run 28), because only the later passes skip regions
+# without violations
 top-eco: $(TOP)/6_2_route.odb
 	$(call OPENROAD,$(TOP),flow/top_eco.tcl,6_3_1_eco_shift,MODE=shift SOURCE=6_2_route RESULT=6_3_1_eco_shift \
 		$(TOP_MACROS))
 	$(call OPENROAD,$(TOP),flow/top_eco.tcl,6_3_2_eco_func_b,MODE=func_b SOURCE=6_3_1_eco_shift \
 		RESULT=6_3_2_eco_func_b $(TOP_MACROS))
-	$(call OPENROAD,$(TOP),flow/top_eco.tcl,6_3_eco,MODE=func_a SOURCE=6_3_2_eco_func_b RESULT=6_3_eco \
-		ECO_ROUTE=1 $(TOP_MACROS) NUM_CORES=$(ROUTE_CORES))
+	$(call OPENROAD,$(TOP),flow/top_eco.tcl,6_3_3_eco_func_a,MODE=func_a SOURCE=6_3_2_eco_func_b \
+		RESULT=6_3_3_eco_func_a ECO_LAST=1 $(TOP_MACROS))
+
+# the ECO's detailed route, each attempt in a session of its own (flow/top_eco_route.tcl)
+top-eco-route: $(TOP)/6_3_3_eco_func_a.odb
+	$(call OPENROAD,$(TOP),flow/top_eco_route.tcl,6_3_eco,SOURCE=6_3_3_eco_func_a RESULT=6_3_eco \
+		$(TOP_MACROS) NUM_CORES=$(ROUTE_CORES))
 
 top-final: $(TOP)/6_3_eco.odb
 	$(call OPENROAD,$(TOP),flow/top_final.tcl,6_final,$(TOP_MACROS))

@@ -48,15 +48,15 @@ foreach scene {slow fast} {
   set setup_slack [expr {min($setup_slack, 1e12 * [sta::worst_slack_scene [sta::find_scene $scene] max])}]
 }
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set route [info exists ::env(ECO_ROUTE)]
+set last [info exists ::env(ECO_LAST)]
 set route_faults 0
-if {$route} {
+if {$last} {
   set report [open $::env(LEVEL_DIR)/6_2_route_drc.rpt]
   set route_faults [regexp -all {violation type:} [read $report]]
   close $report
 }
 set clean [expr {$hold_slack >= $hold_margin && $setup_slack >= 0 && $misses == 0}]
-if {$route && (![design_is_routed] || $route_faults > 0)} {
+if {$last && (![design_is_routed] || $route_faults > 0)} {
   set clean 0
 }
 if {$clean} {
@@ -176,7 +176,7 @@ dict for {name net} $changed {
 }
 # nets whose non-default rule left faults in the route stage's report lose the rule and their wires. the double-width
 # rule of the core_clk spine gave Rect Only faults on M4 and M5 where its vias land (run 26).
-if {$route} {
+if {$last} {
   set report [open $::env(LEVEL_DIR)/6_2_route_drc.rpt]
   foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $report]]] {
     set net [$block findNet [string range $name 4 end]]
@@ -193,29 +193,7 @@ puts "eco $::env(MODE): [expr {[llength [$block getInsts]] - [dict size $masters
 global_route -end_incremental -resistance_aware \
   -congestion_report_file $::env(LEVEL_DIR)/$::env(RESULT)_congestion.rpt
 
-# the last session routes what every session changed
-# should a pin still have no access point (DRT-1231), every signal wire goes and the router starts again from the
-# guides. eight passes, as in the route stage, keep the router off stubborn tiles.
-if {$route} {
-  set drc_report $::env(LEVEL_DIR)/$::env(RESULT)_drc.rpt
-  for {set attempt 1} {$attempt <= 2} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter 7 -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt == 2 || [llength $blocked] == 0} { error "detailed routing failed: $message" }
-    puts "eco: [expr {[llength $blocked] / 2}] pins without an access point, every signal wire routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-  }
-  if {![design_is_routed -verbose]} { error "nets are left without routing" }
-  check_antennas
-}
-
+# the route stage (flow/top_eco_route.tcl) routes what every session changed, from the guides written here
 report_design_area
 report_cells
 write_db $result
