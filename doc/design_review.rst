@@ -87,7 +87,7 @@ Review of the plan
        only at the AFE. The SRAMs moved to the ends of the lane row, so decision lines are about 20 um long. The lane
        presents that clock phase on ``rx_clk_out`` (S1).
      - flat timing of the top with all eight lanes in ``func_a`` and ``func_b``, and the top's own run read against it
-     - the top's constraints time the decisions against ``laneN_rx_clk_out``, and run 33's sign-off run meets them (setup +52.3 ps, hold +16.3 ps, worst over every mode and corner; the run gave SIGNOFF FAIL only on pending rows naming faults already gone); flat timing of run 33 with run 27's lane passes ``func_a`` and ``func_b`` at SS and FF (setup at least +41.6 ps, hold at least +8.2 ps); the decisions' window was not read on run 33, and on the routed top of run 19 it was 68.0 to 267.9 ps after rx_clk_out against 10 and 420 ps
+     - the top's constraints time the decisions against ``laneN_rx_clk_out``, and run 36's sign-off run meets them (SIGNOFF PASS; setup +52.3 ps, hold +6.5 ps, worst over every mode and corner); flat timing of run 36 with run 35's lane passes ``func_a`` and ``func_b`` at SS and FF (setup at least +40.4 ps, hold at least +7.5 ps), and in ``func_a`` the decisions arrive 65.3 to 251.8 ps after rx_clk_out over all eight lanes at SS and FF, against 10 and 420 ps
    * - B2
      - ASAP7 has no clock mux. Two AO22 levels take 86 to 101 ps at SS, so rx insertion with derate reaches 353 to
        368 ps against 350 ps.
@@ -110,7 +110,7 @@ Review of the plan
      - Six chains a lane (about 720 flip-flops each), and 52 scan ports at the top (48 lane chains and four top
        chains).
      - scan shift simulation through every chain
-     - passes for the lane: six chains of 792 to 798 flip-flops shift intact (check-scan-shift); the top's four chains and the lanes' 48, 42,009 flip-flops in all, shift intact in 1,093 cycles on the top's final netlist (check-scan-shift, run 33)
+     - passes for the lane: six chains of 792 to 798 flip-flops shift intact (check-scan-shift); the top's four chains and the lanes' 48, 42,009 flip-flops in all, shift intact in 1,093 cycles on the top's final netlist (check-scan-shift, run 36)
 
 Second reading
 --------------
@@ -132,7 +132,7 @@ Second reading
      - ``rx_clk_out``, the switched clock on a branch balanced to the decision registers, with its pin beside the
        decision pins.
      - flat timing of the top (for the phase), and the lane testbench's rate-switch run (for the clock change)
-     - rx_clk_out passes the rate-switch run; the top times the decisions against it, and flat timing of run 33 passes ``func_a`` and ``func_b`` at SS and FF (setup at least +41.6 ps, hold at least +8.2 ps)
+     - rx_clk_out passes the rate-switch run; the top times the decisions against it, and flat timing of run 36 passes ``func_a`` and ``func_b`` at SS and FF (setup at least +40.4 ps, hold at least +7.5 ps)
    * - S2
      - The Mueller and Mueller detector works on y before the DFE correction. The mean of d(k-1)y(k) - d(k)y(k-1) is
        h1 times the symbol power, so at a correctly equalized point with h1 not zero the detector moves the phase away.

@@ -7,17 +7,18 @@ eight hardened lanes (``rxeq_lane``) in a row along its south edge, the manageme
 to the lanes and eight eye-map engines, each with one ``fakeram_256x128``. The die is 1,419.28 by 104.49 um
 (148,301 um²) and the lane 139.27 by 87.21 um.
 
-The lane of the current flow (run 24, rebuilt as run 27 with the same figures) passes its own sign-off run, recorded
-in the sign-off record. The last top with a whole sign-off run is run 33, built on that lane. Every check that its
-run measured passes (setup +52.3 ps and hold +16.3 ps over every mode and corner, DRC with no judged marker on 313
-windows, LVS and routing clean, static drop 1.84% (VDD) and 1.67% (VSS) with the lanes' power counted), but the run
-gave SIGNOFF FAIL, because seven rows of the sign-off pending list still named faults that were gone. Those rows are
-removed, and no whole sign-off run of the top has passed yet. The project's flat checks on run 33 fail on ``shift``
-hold at the management outputs and on the ``core_clk`` insertion and ``shift`` skew, so the block is not signed off.
-The sign-off pending list gives each open item with its figure. Figures in these notes come from run 27 (lane) and
-run 33 (top) unless another run is named; where run 33's records give no figure for an item, run 28's is kept with
-its run named. The flow has changed since run 33 only in its ``shift`` hold repair at the outputs that the top's own
-registers drive (Constraints and exceptions), whose effect has not been measured.
+The lane of the current flow (run 24, rebuilt as runs 27 and 35 with the same figures) passes its own sign-off run,
+recorded in the sign-off record. The top of run 36, built on run 35's lane, passes its whole sign-off run (SIGNOFF
+PASS, 29 checks: setup +52.3 ps and hold +6.5 ps over every mode and corner, DRC with no judged marker on 313 windows,
+LVS and routing clean, static drop 1.84% (VDD) and 1.67% (VSS) with the lanes' power counted), recorded in the same
+record. The project's flat timing check passes every mode at SS and FF on run 36, and its ``core_clk`` tree check
+fails on insertion in every mode and on skew in ``shift``, so the block as a whole is not signed off. The sign-off
+pending list gives that open item with its figure. Figures in these notes come from run 27 (lane) and run 36 (top)
+unless another run is named. Where a figure is given for run 33, the run before run 36 with a whole sign-off run,
+it was not read again on run 36; where neither record gives one, run 28's is kept with its run named. The flow has
+changed since run 33 in its ``shift`` hold repair at the outputs that the top's own registers drive (Constraints and
+exceptions) and in the ECO stage's detailed route, which now runs in sessions of its own (the run record *ECO route
+in sessions of its own*).
 
 Views
 -----
@@ -139,10 +140,10 @@ rx skew, each mode                                      80 ps   14.3 ps         
 ``laneN_rx_clk_out`` after ``laneN_rx_clk_b``, func_b           280.6 to 284.4 ps    142.7 to 143.1 ps 28, flat
 ``core_clk``, mean arrival at the management registers          602.6 ps             385.1 ps          28
 ``core_clk`` port skew at the management registers      100 ps  156.0 ps             55.6 ps           28
-``core_clk`` insertion, flat                            600 ps  659.0 ps, and        not measured      33, flat
-                                                                762.3 ps in shift
-``core_clk`` skew, flat                                 100 ps  69.8 ps, and         not measured      33, flat
-                                                                135.0 ps in shift
+``core_clk`` insertion, flat                            600 ps  657.2 ps, and        not measured      36, flat
+                                                                773.4 ps in shift
+``core_clk`` skew, flat                                 100 ps  72.1 ps, and         not measured      36, flat
+                                                                148.7 ps in shift
 ======================================================= ======= ==================== ================= ========
 
 The rx figures are the clock tree check's on the routed lane of run 24. Run 27 rebuilt that lane with the same
@@ -154,10 +155,12 @@ arrival less that mean. At SS the latest was ``u_encoder/source_ready[4]`` at 75
 and at TT the port skew was 93.0 ps, which passed. Run 33's sign-off run passes the port skew check, and its record
 gives no figure for it.
 
-The flat ``core_clk`` figures are the clock tree check's on run 33 with run 27's lane, at SS with derates, over the
-top's flip-flops, its eight SRAM clock pins and the ``core_clk`` registers of each lane. In ``func_a`` and ``func_b``
-(the same trees) the insertion misses 600 ps and the skew passes; in ``shift`` both miss, the lanes' registers taking
-``scan_clk`` about 70 ps after the top's. The split by kind of sink was not read on run 33. After its last global-route
+The flat ``core_clk`` figures are the clock tree check's on run 36 with run 35's lane, at SS with derates, over the
+top's flip-flops, its eight SRAM clock pins and the ``core_clk`` registers of each lane (6,012 sinks). In ``func_a``
+and ``func_b`` (the same trees) the insertion misses 600 ps and the skew passes: the SRAM clock pins arrive from
+585.1 to 657.2 ps, the top's 3,860 flip-flops from 600.0 to 652.6 ps and the lanes' 2,144 registers from 619.2 to
+643.4 ps. In ``shift`` both miss, the lanes' registers taking ``scan_clk`` from 746.9 to 773.4 ps, the latest 81.2 ps
+after the latest of the top's flip-flops (639.6 to 692.2 ps). After its last global-route
 session the top's own sinks spread from 525.1 to 668.9 ps at SS, both ends SRAM clock pins (``u_eyemap3`` and
 ``u_eyemap7``). Three trunk designs have missed the 600 ps limit, and the run record *core_clk trunk trials* sets out
 the floorplan change that it would need.
@@ -173,8 +176,8 @@ set again on the global routes. The spine nets keep twice the default spacing at
 mux passes ``scan_clk`` to the same trees, and ``scan_clk`` reaches the lanes' pins on a binary tree of its own along
 the strip.
 
-Run 33 was built with every one of these steps, and sign-off's routing and LVS checks find its layout clean. Run 28,
-whose figures are kept above where run 33's records give none, was built before three of them. Its mux stood where
+Runs 33 and 36 were built with every one of these steps, and sign-off's routing and LVS checks find their layouts
+clean. Run 28, whose figures are kept above where the later records give none, was built before three of them. Its mux stood where
 placement left it, at x = 750.6 um, 63.5 um east of the pin, and its spine had seven stages west of the mux and six
 east of it, feeding 30 register taps. Its delay chains were set on placement estimates alone, and its spine nets were
 drawn at twice the default width on M6 and M7, which the kit's rules forbid. Three of them
@@ -334,7 +337,7 @@ The supply pins are the top's M9 straps, 1.6 um wide and running the die's heigh
 each rail at a 50 um pitch: VDD centred at x = 14.28 + 50 k um and VSS at x = 11.08 + 50 k um, k = 0 to 28 (run 28's
 final database). The die top meets every strap of each rail with its bumps.
 
-The static drop of run 33 was taken with each rail fed at the 174 points of the sign-off configuration, on every M9
+The static drop of runs 33 and 36 was taken with each rail fed at the 174 points of the sign-off configuration, on every M9
 strap in two bump rows centred at y = 27.245 and 77.245 um, each bump feeding its strap at three points 8 um apart for
 a pad about 16 um across. Drop figures rest on that feed, and a die top that feeds fewer points needs the drop taken
 again. The drops of the two levels add, and the limit of 3% of the supply for each rail covers the path from the bumps
@@ -344,13 +347,14 @@ to every cell. Drop ahead of the bumps is the die top's.
 level     share  at 0.70 V   path                                    measured
 ========= ====== =========== ======================================= ==============================================
 lane      0.5%   3.5 mV      its M6 straps to its cells              0.235% (VDD), 0.217% (VSS), run 27
-top       2.5%   17.5 mV     the bumps to the lanes' straps and to   1.84% (VDD), 1.67% (VSS), run 33, with the
+top       2.5%   17.5 mV     the bumps to the lanes' straps and to   1.84% (VDD), 1.67% (VSS), run 36, with the
                              the top's cells                         lanes' power counted (196.3 mW in all)
 both      3.0%   21 mV
 ========= ====== =========== ======================================= ==============================================
 
-Run 33's sign-off run was made beside the lane's passing run on run 27's lane, so its power and drop figures count the
-lanes' current. Where the worst drop lies on run 33 is not in its record. Run 28's sign-off run found no sign-off run
+Run 36's sign-off run was made beside the lane's passing run on run 35's lane, so its power and drop figures count
+the lanes' current. Its worst drop lies over lane 3, 12.8 mV (VDD) at (635.985, 45.184) um and 11.7 mV (VSS) at
+(635.985, 47.8) um. Run 33, on the same grid, read the same percentages. Run 28's sign-off run found no sign-off run
 of the lane and took each lane at 0 W, so its 0.75% (VDD) and 0.80% (VSS), worst beside the east SRAMs at
 x = 1,391.9 um, carry only the top's own cells and SRAMs (43.2 mW). Run 33's grid stacks from the followpins to M7
 take two cuts instead of seven (the run record *Decoder region, spine spacing and grid stacks*). Run 19, on the
@@ -373,7 +377,7 @@ eight SRAMs                       35.8 mW       4.47 mW each, of which 1.47 mW c
                                                 limits, so the total is an estimate
 the top's own cells               7.4 mW        the rest of run 28's figure
 ``rxeq_top`` without its lanes    43.2 mW       run 28
-``rxeq_top`` with its lanes       196.3 mW      run 33's sign-off figure, the lanes counted (run 28
+``rxeq_top`` with its lanes       196.3 mW      run 36's sign-off figure, the lanes counted (run 28
                                                 and eight lanes of run 27 added gave 196.4 mW,
                                                 about 281 mA at 0.70 V)
 ================================= ============= =====================================================
@@ -424,7 +428,8 @@ port             bits  function
 ================ ===== ==========================================================================================
 
 Every flip-flop is a scan flip-flop except the clock switch's synchronizers and the reset flip-flops. The scan shift
-check, which traces them in the netlist, finds 42,009 scan flip-flops on the 52 chains of run 33.
+check, which traces them in the netlist, finds 42,009 scan flip-flops on the 52 chains of run 33; on run 36 the same
+52 chains shift intact in 1,093 cycles, and their flip-flop count was not read again.
 
 ============ ====== =============================================================== ===========================
 chains       count  order                                                           flip-flops per chain
@@ -444,16 +449,18 @@ on their skew. A synchronizer's second stage follows its first, and no chain sta
 Only ``shift`` is timed. It runs with ``test_mode`` and ``scan_en`` at 1 and ``scan_clk`` at 100 MHz at most (300 ps
 setup uncertainty), with the tester's budget of 3,000 ps in and out on every port against ``scan_clk``.
 ``laneN_rate_sel`` is held still through ``shift``, and the functional clocks may keep running. Capture with
-``scan_en`` at 0 is not one of the signed-off modes. On run 33's final netlists the 52 chains shift intact in 1,093
-cycles (the run record *Decoder region, spine spacing and grid stacks*), and on run 24's lane netlist the six chains
-of the present stitching shifted intact in 926 cycles. The top's own sign-off run 33 meets hold in every mode and
-corner (+16.3 ps). Flat timing of ``shift`` on run 33 misses hold at the management outputs, by 42.9 ps at SS and
-56.6 ps at FF at ``mgmt_out_data``. The outputs' minimum delay of 0 ps counts from the mean ``scan_clk`` arrival at the
+``scan_en`` at 0 is not one of the signed-off modes. On run 36's final netlists the 52 chains shift intact in 1,093
+cycles (the run record *ECO route in sessions of its own*), and on run 24's lane netlist the six chains of the
+present stitching shifted intact in 926 cycles. The top's own sign-off run 36 meets hold in every mode and corner
+(+6.5 ps, at ``lane1_rx_rst_n`` in ``shift`` at FF). Flat timing of ``shift`` passes on run 36 (hold +25.5 ps at SS
+and +8.9 ps at FF). On run 33, before the flow's output margin below, it missed hold at the management outputs, by
+42.9 ps at SS and 56.6 ps at FF at ``mgmt_out_data``. The outputs' minimum delay of 0 ps counts from the mean ``scan_clk`` arrival at the
 registers (``at_mean_arrival``), which sign-off, with the lanes as timing models, takes over the top's own registers,
 and the flat check over every register of the die, most of them in the lanes, whose ``scan_clk`` arrives about 70 ps
 after the top's. The flat check's reference is later by that much, so an output launched by a top register misses
 hold there. That cause is read from the two checks' settings and the tree figures, not from the flat reports, which
-were not kept. The flow's repair margin for it is given under Constraints and exceptions.
+were not kept. The flow's repair margin for it is given under Constraints and exceptions, and run 36 was built
+with it.
 
 Constraints and exceptions
 --------------------------
@@ -531,11 +538,10 @@ top   func_a,       asynchronous     ``set_max_delay`` 600 ps from        catch 
       func_b                         ``laneN_rx_rst_n`` and 1,100 ps      and the lanes, release       (reset at the top, listed
                                      from ``core_rst_n``,                 through synchronizers        at the lanes' pins),
                                      ``set_false_path -hold``                                          four-state reset check
-top   func_a,       ``scan_clk`` to  ``set_max_delay`` 5,000 ps from      as at the lane               shift (run 33's sign-off
+top   func_a,       ``scan_clk`` to  ``set_max_delay`` 5,000 ps from      as at the lane               shift (run 36's sign-off
       func_b        the lanes' and   ``scan_in``, ``set_false_path                                     run passes), flat timing of
-                    ``core_clk``     -setup`` to ``scan_out``                                          shift (run 33: hold -42.9 ps
-                                                                                                       at SS and -56.6 ps at FF at
-                                                                                                       ``mgmt_out_data``)
+                    ``core_clk``     -setup`` to ``scan_out``                                          shift (run 36: hold +25.5 ps
+                                                                                                       at SS and +8.9 ps at FF)
 top   shift         functional       ``set_disable_timing`` from          the lanes run on             the functional modes
                     clocks           ``rx_clk_a``, ``rx_clk_b`` and       ``scan_clk``, and OpenSTA's
                                      ``core_clk`` at every ``u_laneN``,   clock network ignores case
@@ -551,10 +557,10 @@ top   shift         ``scan_clk``     ``set_false_path -hold`` from        ``test
 ===== ============= ================ ==================================== ============================ ============================
 
 The entry that bounds rx into ``core_clk`` scan inputs belongs to the lockup-latch chains, which the lane of run 27
-has. With that lane, flat timing of run 33 passes ``func_a`` and ``func_b`` at SS and FF, with setup slack of at
-least +41.6 ps and hold slack of at least +8.2 ps. Both levels' ``shift`` constraints keep the functional bound on
-``laneN_rate_sel`` without a hold check, so that the ``shift`` repair puts no delay on it, and run 33 was built with
-them.
+has. With that lane, flat timing of run 36 passes ``func_a`` and ``func_b`` at SS and FF, with setup slack of at
+least +40.4 ps and hold slack of at least +7.5 ps. Both levels' ``shift`` constraints keep the functional bound on
+``laneN_rate_sel`` without a hold check, so that the ``shift`` repair puts no delay on it, and runs 33 and 36 were
+built with them.
 
 The top's removal check from ``core_rst_n`` in ``shift`` is a false path inside one clock, since ``core_rst_n`` is
 a tester input on ``scan_clk`` and the catch flip-flop takes ``scan_clk`` through the test mux. ``make
@@ -571,6 +577,7 @@ one. Sign-off keeps that check one corner a session, and flat timing reads the e
 ``flow/top_corners.tcl``) set a minimum output delay of -100 ps against the mean ``scan_clk`` arrival on the outputs
 that the top's own registers drive (``mgmt_in_ready``, ``mgmt_out_data``, ``mgmt_out_valid`` and ``scan_out[51:48]``),
 so that hold there is repaired 100 ps harder than the SDC asks. It is a margin of the flow for the flat check's later
-reference (Scan), added after run 33, and its effect has not been measured. The sign-off constraints are unchanged.
+reference (Scan), added after run 33. With it, flat timing of ``shift`` on run 36 passes (hold +25.5 ps at SS and
++8.9 ps at FF). The sign-off constraints are unchanged.
 The lane's timing models disable the clock switch's synchronizers, whose enables change only while their clock is
 low, so that ``rx_clk_out`` keeps one arc from each clock.

@@ -5,7 +5,7 @@ Each row is one run of the flow on the RTL of its time. Timing is func_a at SS w
 specification's uncertainties. Up to run 9 clocks are ideal and parasitics come from placement. Runs 10 to 14 follow
 the two-tap lane through its trees and routing. Run 10 has ideal clocks, runs 11 and 12 are read after repair with
 propagated clocks, their hold figure the worse of SS and FF, and runs 13 and 14 are whole sign-off runs, whose figures
-are the worst over every mode and corner, as are those of runs 17, 19, 20, 22 and 24. Run 18's figures are the flow's, at SS
+are the worst over every mode and corner, as are those of runs 17, 19, 20, 22, 24 and 36. Run 18's figures are the flow's, at SS
 for setup and FF for hold on global-route estimates, as are run 21's, run 23's (before its repairs on the
 global routes, which were stopped) and run 25's (after its last session). Runs 26, 29, 30 and 31 give the
 global-route figures after the last session, and run 26 the
@@ -54,6 +54,7 @@ run level what                           stage reached    WNS       TNS         
 33  top   two-cut stacks, ECO margin     routed, ECO, GDS met       0           +16.3 ps  0        0       4,715 um2 cells
 34  top   shift output margin, clean     ECO stage failed met       0           +19.9 ps  0        0       global route, 38,890 cells
 35  top   ECO neighbours, clean rebuild  ECO route faults met       0           +16.7 ps  0        492     4,747 um2 cells
+36  top   ECO route in own sessions      routed, ECO, GDS +52.3 ps  0           +6.5 ps   0        0       4,747 um2 cells
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
 
 Records:
@@ -91,6 +92,8 @@ Records:
 * ``top_shift_outputs.rst`` (run 34): the clean rebuild, and shift hold at the outputs of the top's own registers.
 * ``top_eco_pin_access.rst`` (run 35): the ECO route's scan pins without an access point, and the route from the
   guides that stopped at 492 faults.
+* ``top_eco_route_sessions.rst`` (run 36): the ECO route in sessions of its own, routed with no fault in its second
+  attempt, and the top's first passing sign-off run.
 * ``top_grid_stacks.rst`` (runs 31 to 33): the decoder held at the centre too, the spine at the default width, the
   grid's stacks from the followpins cut to two columns, and the ECO stage's hold margin.
 * ``top_global_route_spef.rst`` (runs 25 and 26): repairs at global route from the routes' parasitics read back from

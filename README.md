@@ -15,9 +15,9 @@ horizontal bars are the M6 power straps between the bands left to the top's rout
 
 ## Targets and results
 
-Figures come from commit b928357 and the runs that its records name: the lane from run 24, which run 27 rebuilt with
-the same figures and the same passing sign-off run, and the top from run 33, built on run 27's lane with the current
-flow, with its whole sign-off run (runs/signoff.csv) and the flat checks of runs/top_grid_stacks.rst. The top's
+Figures come from the build of commit 5ef7df6 and the runs that its records name: the lane from run 24, which runs
+27 and 35 rebuilt with the same figures and passing sign-off runs, and the top from run 36, built on run 35's lane,
+with its whole sign-off run (runs/signoff.csv) and the flat checks of runs/top_eco_route_sessions.rst. The top's
 figures rest on the lane's Liberty views and the SRAM's typical-only Liberty, and are estimates where they depend on
 either.
 
@@ -29,21 +29,21 @@ either.
 | lane setup and hold slack | at least 0 | setup +44.1 ps (func_a, SS), hold +9.2 ps, worst over every mode and corner | runs/signoff.csv |
 | rx insertion, lane pin through the switch | at most 350 ps | 266.0 ps (func_a), 265.8 ps (func_b), 288.8 ps (shift), SS with derates (run 24) | lane_outline_fixed.rst |
 | rx skew, each mode | at most 80 ps | 14.3 ps in each mode (run 24) | lane_outline_fixed.rst |
-| top sign-off | SIGNOFF PASS | run 33: SIGNOFF FAIL, 22 checks passed; the seven others failed only because their rows in `signoff/pending` named faults that were gone, and those rows are removed | top_grid_stacks.rst, runs/signoff.csv |
-| top setup and hold slack | at least 0 | setup +52.3 ps, hold +16.3 ps, worst over every mode and corner (run 33) | runs/signoff.csv |
-| flat timing, top with eight lanes | at least 0 | run 33: func_a and func_b pass at SS and FF (setup at least +41.6 ps, hold at least +8.2 ps); shift fails hold at the management outputs, -42.9 ps (SS) and -56.6 ps (FF) | top_grid_stacks.rst |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | run 33 at SS with derates: 659.0 ps and 69.8 ps (func_a and func_b), 762.3 ps and 135.0 ps (shift); three trunk designs have missed 600 ps | top_grid_stacks.rst, top_clock_trunk.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 36) | top_eco_route_sessions.rst, runs/signoff.csv |
+| top setup and hold slack | at least 0 | setup +52.3 ps, hold +6.5 ps, worst over every mode and corner (run 36) | runs/signoff.csv |
+| flat timing, top with eight lanes | at least 0 | run 36: every mode passes at SS and FF (setup at least +40.4 ps, hold at least +7.5 ps) | top_eco_route_sessions.rst |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | run 36 at SS with derates: 657.2 ps and 72.1 ps (func_a and func_b), 773.4 ps and 148.7 ps (shift); three trunk designs have missed 600 ps | top_eco_route_sessions.rst, top_clock_trunk.rst |
 | lane size | about 28,000 cells | 49,216 cells at synthesis (FFE_TAPS = 2), 52,598 routed (runs 24 and 27) | lane_ffe_taps.rst, runs/signoff.csv |
-| top size | about 16,000 cells | 23,126 at synthesis, 39,129 routed (4,715.2 um2) (run 33) | runs/signoff.csv, top_grid_stacks.rst |
+| top size | about 16,000 cells | 23,126 at synthesis, 39,539 routed (4,747.0 um2) (run 36) | runs/signoff.csv, top_eco_route_sessions.rst |
 | lane outline | 1.6:1, long edge south, 54% start | 139.27 x 87.21 um (12,145 um2), 53.9% start (run 24) | lane_outline_fixed.rst |
 | top die, channels | channels at most 10 um | 1,419.28 x 104.49 um (148,301 um2), 8.04 um channels | doc/physical.rst |
 | SLVT share | at most 28% of cells | 0% at both levels (LVT only) | check-slvt |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.235% (VDD) and 0.217% (VSS) (run 24); top 1.84% (VDD) and 1.67% (VSS) with the lanes' power counted, 196.3 mW in all (run 33) | runs/signoff.csv, top_grid_stacks.rst |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.235% (VDD) and 0.217% (VSS) (run 24); top 1.84% (VDD) and 1.67% (VSS) with the lanes' power counted, 196.3 mW in all (run 36) | runs/signoff.csv, top_eco_route_sessions.rst |
 | rate switch, narrowest pulse | at least 450 ps | 487 ps (SS) and 494 ps (FF) at the switch's output in the lane bench on run 27's routed netlist with its SDF | checks_rate_switch.rst |
 | rate switch, decisions match again | within 2,000 cycles | from word 0 of the new mode, 19 edges after rate_sel changes, on run 27's routed netlist with its SS and FF delays (A to B to A at two phases and a switch in a margin dwell) | checks_rate_switch.rst |
 | coverage, lines and branches | at least 90% | lane 96.7% and 96.3%; top's own modules 100% | signoff coverage |
-| scan chains | lane six, top four, at most 1,000 each | lane 792 to 798 (run 24), each through one lockup latch from its rx to its core_clk flip-flops; the die's 52 chains shift through in 1,093 cycles (run 33) | lane_outline_fixed.rst, checks_scan_shift.rst |
-| DRC, LVS | no error beyond a stock block's | lane clean (run 24); top of run 33: DRC on 313 windows with no judged marker, LVS clean, the router's count 0 | top_grid_stacks.rst |
+| scan chains | lane six, top four, at most 1,000 each | lane 792 to 798 (run 24), each through one lockup latch from its rx to its core_clk flip-flops; the die's 52 chains shift through in 1,093 cycles (run 36) | lane_outline_fixed.rst, top_eco_route_sessions.rst |
+| DRC, LVS | no error beyond a stock block's | lane clean (run 24); top of run 36: DRC on 313 windows with no judged marker, LVS clean, the router's count 0 | top_eco_route_sessions.rst |
 
 ## Status
 
@@ -58,36 +58,34 @@ Closed:
 * constraints for func_a, func_b and shift at both levels, with every exception's reason and the proof of the one
   false path inside a clock (`make check-reset-bypass`);
 * the lane: run 24 passes its sign-off run (SIGNOFF PASS, recorded) and its own checks (scan shift through six
-  chains, rx tree in every mode, SLVT), and run 27 rebuilt it from the same sources with the same figures and
-  result; the rate-switch check passes on it at SS and FF;
-* the top's layout: run 33 is routed with no router fault, repaired by its ECO stage and streamed, and every
-  measured check of its sign-off run passes (slack, DRC, LVS, routing, parasitics, electrical, static IR drop, port
-  skew); the decoder's and encoder's cells are held at the centre, the spine keeps double spacing at the default
-  width, and the grid's stacks from the followpins to M7 take two cuts (runs/top_grid_stacks.rst).
+  chains, rx tree in every mode, SLVT), and runs 27 and 35 rebuilt it from the same sources with the same figures
+  and result; the rate-switch check passes on it at SS and FF;
+* the top's layout: run 36 is routed, repaired by its ECO stage, routed again with no router fault and streamed,
+  and its whole sign-off run passes (SIGNOFF PASS, 29 checks, recorded in runs/signoff.csv); the ECO stage's route
+  now runs each attempt in a session of its own and routes again around a pin that the router finds without an
+  access point (runs/top_eco_route_sessions.rst);
+* flat timing of the top with all eight lanes passes func_a, func_b and shift at SS and FF on run 36, as do the
+  scan shift of the die's 52 chains and the SLVT share.
+* the hand-off views (`make views`): GDS of both levels, the lane's LEF abstract and Liberty models at SS, TT and
+  FF, netlists with and without supply pins, SPEF and each mode's SDC, built from run 35's lane and run 36's top.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, listed in `signoff/pending` with its figure:
 
-* No whole sign-off run of the top has passed yet. Run 33's failed only on the seven rows of `signoff/pending`
-  that its own result had cleared, and a run with the cleaned list is still to be made. Its databases were not
-  kept when the machine was replaced. Run 34, the first build from a clean checkout, rebuilt the lane with exactly
-  run 27's figures and a passing sign-off run, and routed the top with no fault, but its ECO stage's route stopped three times on
-  scan pins without an access point (DRT-1231), so run 34 has no final database, sign-off run or flat checks
-  (runs/top_shift_outputs.rst). Run 35 repeated the build with the lane's figures and sign-off pass again; its ECO
-  route met one of the same pins, routed again from the guides without that error, and stopped with 492 shorts and
-  spacing faults on M2 and M3, so the top still has no clean final database (runs/top_eco_pin_access.rst).
-* core_clk insertion misses 600 ps (659.0 ps in func_a and func_b, 762.3 ps in shift), and the shift skew misses
-  100 ps (135.0 ps). Three trunk designs have missed, and runs/top_clock_trunk.rst sets out the floorplan change that
-  would meet it (engines and SRAMs toward the centre).
-* Flat timing of run 33 failed shift hold at the management outputs by 56.6 ps at FF. The flow now repairs those
-  outputs 100 ps harder in shift, and run 35's flat check passes every mode at SS and FF (shift hold +25.5 ps at SS
-  and +7.5 ps at FF), but on routes that still carry the ECO route's faults, so it stays listed until it passes on a
-  clean database.
+* core_clk insertion misses 600 ps (657.2 ps in func_a and func_b, 773.4 ps in shift), and the shift skew misses
+  100 ps (148.7 ps), on run 36. Three trunk designs have missed, and runs/top_clock_trunk.rst sets out the floorplan
+  change that would meet it (engines and SRAMs toward the centre).
 
-![Routed top of run 33, signal metal](runs/top_layout.png)
+Not done: run 36's top continued run 35's build folder, taking its shift and func_b ECO databases, whose code path
+the new route stage left unchanged, so no `make signoff` from a clean checkout has been made on the present flow.
+The rate-switch check runs on the lane's routed netlist with the lane's own delays, with ideal clock edges at its
+pins, not on the lane inside the routed top.
 
-The routed top of run 33 (1,419.28 x 104.49 um), drawn by `make top-layout-picture` from its GDS.
+![Routed top of run 36, signal metal](runs/top_layout.png)
 
-The design is not signed off: the top has no passing sign-off run, and two of the project's own checks fail.
+The routed top of run 36 (1,419.28 x 104.49 um), drawn by `make top-layout-picture` from its GDS.
+
+Both levels pass their sign-off runs, but the design is not signed off as a whole: the core_clk tree, one of the
+project's own checks, misses its insertion and skew limits.
 
 ## Building and testing
 
