@@ -57,6 +57,9 @@ run level what                           stage reached    WNS       TNS         
 36  top   ECO route in own sessions      routed, ECO, GDS +52.3 ps  0           +6.5 ps   0        0       4,747 um2 cells
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
 
+Release 1.0 is commit 61f260b: run 35's lane and run 36's top, whose ``signoff run --release`` passed at both levels
+(``top_eco_route_sessions.rst``).
+
 Records:
 
 * ``lane_placement.rst`` (runs 1 and 3): measured outline, placed timing by RTL unit, placement picture.

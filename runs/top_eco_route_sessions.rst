@@ -130,3 +130,19 @@ With the lane's passing run (run 35, equal to runs 24 and 27) both levels now pa
 built by the current flow. The core_clk tree, the project's own check, still fails and stays in
 ``signoff/pending``. No ``make signoff`` from a clean checkout was made after this run: run 36's top continued run
 35's build, as stated above.
+
+Release runs
+------------
+
+Commit 61f260b, which holds this record, is release 1.0. From a checkout of it, over run 36's build (run 35's lane),
+``signoff run --release`` ran at both levels side by side (``-j 6`` for the lane, ``-j 8`` for the top) and passed,
+each with its record check passing against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxeq_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lane's run took about 28 minutes and the top's about 63. ``make views`` had built the hand-off views from the
+same databases. ``make signoff`` from a clean checkout was not run for the release, and the project's core_clk tree
+check still fails, so the release is not signed off as a whole.

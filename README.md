@@ -87,6 +87,18 @@ The routed top of run 36 (1,419.28 x 104.49 um), drawn by `make top-layout-pictu
 Both levels pass their sign-off runs, but the design is not signed off as a whole: the core_clk tree, one of the
 project's own checks, misses its insertion and skew limits.
 
+## Release 1.0
+
+Release 1.0 is commit 61f260b, with the layouts of run 35 (lane) and run 36 (top) and the figures above. From a
+checkout of that commit, over the same build, `signoff run --release` passed at both levels:
+
+    SIGNOFF PASS rxeq_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rxeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and CI (`bash .ci/run` with an empty HOME, in a clean clone) ended with `ci: 7 passed, 0 failed`. The release is
+not signed off as a whole: the core_clk tree misses its limits (Status), `make signoff` was not run again from a clean
+checkout for it, and the rate-switch check was run on the lane alone.
+
 ## Building and testing
 
 The test command, which CI runs, is
