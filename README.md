@@ -25,11 +25,11 @@ either.
 |---|---|---|---|
 | throughput | 32 symbols/cycle, 64 Gb/s (A), 16 Gb/s (B) | 32, 64.0, 16.0 at both levels | lane and top workload runs |
 | latency, sample to decision | at most 10 rx cycles | 8 | lane and top workload runs |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (run 24), again on run 27 | runs/signoff.csv, lane_outline_fixed.rst |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (run 24), again on runs 27 and 35; with --release, 28 checks (release 1.0) | runs/signoff.csv, lane_outline_fixed.rst, top_eco_route_sessions.rst |
 | lane setup and hold slack | at least 0 | setup +44.1 ps (func_a, SS), hold +9.2 ps, worst over every mode and corner | runs/signoff.csv |
 | rx insertion, lane pin through the switch | at most 350 ps | 266.0 ps (func_a), 265.8 ps (func_b), 288.8 ps (shift), SS with derates (run 24) | lane_outline_fixed.rst |
 | rx skew, each mode | at most 80 ps | 14.3 ps in each mode (run 24) | lane_outline_fixed.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 36) | top_eco_route_sessions.rst, runs/signoff.csv |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 36); with --release, 30 checks (release 1.0) | top_eco_route_sessions.rst, runs/signoff.csv |
 | top setup and hold slack | at least 0 | setup +52.3 ps, hold +6.5 ps, worst over every mode and corner (run 36) | runs/signoff.csv |
 | flat timing, top with eight lanes | at least 0 | run 36: every mode passes at SS and FF (setup at least +40.4 ps, hold at least +7.5 ps) | top_eco_route_sessions.rst |
 | core_clk insertion and skew, flat | 600 ps, 100 ps | run 36 at SS with derates: 657.2 ps and 72.1 ps (func_a and func_b), 773.4 ps and 148.7 ps (shift); three trunk designs have missed 600 ps | top_eco_route_sessions.rst, top_clock_trunk.rst |
