@@ -125,9 +125,9 @@ shift    1             1           both rx enables cleared            ``scan_clk
 
 The rx clocks go from the top's pins straight to the lane's pins, and the top has no rx register of its own. Inside
 the lane they pass the switch's AO222 and one tree to every rx register. ``rx_clk_out`` leaves the lane on a branch of
-that tree balanced to the 65 decision registers, so that its edge stands for their mean clock arrival. In run 28's
-flat timing it runs 48.9 to 50.1 ps ahead of that mean at SS and 21.2 to 21.5 ps ahead at FF, which the decision
-figures below include.
+that tree balanced to the 65 decision registers, so that its edge stands for their mean clock arrival. In run 36's
+flat timing it runs 41.8 to 49.7 ps ahead of that mean at SS and 17.7 to 21.4 ps ahead at FF (lane 3 the least, the
+others at least 48.7 and 21.1 ps), which the decision figures below include.
 
 ======================================================= ======= ==================== ================= ========
 figure                                                  limit   SS, with derates     FF, with derates  run
@@ -136,8 +136,8 @@ rx insertion, lane pin through the switch               350 ps  266.0 ps (func_a
                                                                 265.8 ps (func_b),
                                                                 288.8 ps (shift)
 rx skew, each mode                                      80 ps   14.3 ps              not measured      24
-``laneN_rx_clk_out`` after ``laneN_rx_clk_a``, func_a           280.9 to 284.7 ps    143.4 to 143.8 ps 28, flat
-``laneN_rx_clk_out`` after ``laneN_rx_clk_b``, func_b           280.6 to 284.4 ps    142.7 to 143.1 ps 28, flat
+``laneN_rx_clk_out`` after ``laneN_rx_clk_a``, func_a           280.0 to 287.4 ps    143.5 to 147.1 ps 36, flat
+``laneN_rx_clk_out`` after ``laneN_rx_clk_b``, func_b           279.8 to 287.2 ps    142.8 to 146.4 ps 36, flat
 ``core_clk``, mean arrival at the management registers          602.6 ps             385.1 ps          28
 ``core_clk`` port skew at the management registers      100 ps  156.0 ps             55.6 ps           28
 ``core_clk`` insertion, flat                            600 ps  657.2 ps, and        not measured      36, flat
@@ -148,7 +148,7 @@ rx skew, each mode                                      80 ps   14.3 ps         
 
 The rx figures are the clock tree check's on the routed lane of run 24. Run 27 rebuilt that lane with the same
 sign-off figures, and the check was not run on it again. The forwarded clock's figures are taken at the top's pins
-over all eight lanes, from the flat timing check's log of run 28, and were not read on run 33. The ``core_clk``
+over all eight lanes, from the flat timing check's log of run 36, where lane 3's is the latest. The ``core_clk``
 figures at the management registers are those of sign-off's clocks check on run 28, over the 149 registers at the
 management ports. The mean arrival is the one that the management budgets count from, and the port skew is the latest
 arrival less that mean. At SS the latest was ``u_encoder/source_ready[4]`` at 758.6 ps, so the check failed there,
@@ -194,11 +194,11 @@ settle at most the period less that delay and the setup uncertainty after an edg
 uncertainty after it.
 
 ====== ======== ===================== ====================== ===================== ======================
-mode   period   settled at the latest measured, SS, run 28   changes at the        measured, FF, run 28
+mode   period   settled at the latest measured, SS, run 36   changes at the        measured, FF, run 36
                 after the edge                               earliest
 ====== ======== ===================== ====================== ===================== ======================
-A      1,000 ps 420 ps                249.7 to 252.3 ps      10 ps after the edge  68.0 to 69.5 ps
-B      2,000 ps 840 ps                249.7 to 252.3 ps      10 ps after the edge  68.0 to 69.5 ps
+A      1,000 ps 420 ps                246.4 to 251.8 ps      10 ps after the edge  65.3 to 68.5 ps
+B      2,000 ps 840 ps                246.4 to 251.8 ps      10 ps after the edge  65.3 to 68.5 ps
 ====== ======== ===================== ====================== ===================== ======================
 
 The measured figures are the flat timing check's over all eight lanes. The transmit side's path from the die edge to
@@ -572,8 +572,8 @@ with it.
 Three statements outside the SDC also affect timing at the pins. The flow's sessions after the top's clock tree hold
 SS and FF together and drop hold at the decision ports (``set_false_path -hold`` to ``laneN_dec_data`` and
 ``laneN_dec_valid``), because with both corners loaded the forwarded clocks take the slow corner's latency at the fast
-one. Sign-off keeps that check one corner a session, and flat timing reads the earliest decision 68.0 ps after
-``laneN_rx_clk_out`` at FF (run 28, limit 10 ps). In ``shift`` the same sessions (``read_constraints`` in
+one. Sign-off keeps that check one corner a session, and flat timing reads the earliest decision 65.3 ps after
+``laneN_rx_clk_out`` at FF (run 36, limit 10 ps). In ``shift`` the same sessions (``read_constraints`` in
 ``flow/top_corners.tcl``) set a minimum output delay of -100 ps against the mean ``scan_clk`` arrival on the outputs
 that the top's own registers drive (``mgmt_in_ready``, ``mgmt_out_data``, ``mgmt_out_valid`` and ``scan_out[51:48]``),
 so that hold there is repaired 100 ps harder than the SDC asks. It is a margin of the flow for the flat check's later
