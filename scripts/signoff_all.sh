@@ -1,52 +1,65 @@
 #!/bin/bash
 # usage: signoff_all.sh CHECK_TARGET..., from make signoff
-# every item runs even when an earlier one failed, so that one pass gives the whole list of results
+# every item runs even when an earlier one failed, so that one pass gives the whole list of results. items that only
+# read a finished level run beside the next stage, each with its output in build/signoff_all/NAME.log.
 cd "$(dirname "$0")/.."
 record=${RECORD:-1}
-results=()
-failed=0
+cores=${NUM_CORES:-8}
+logs=build/signoff_all
+rm -rf $logs
+mkdir -p $logs
+names=()
 
 item() {
   local name=$1
   shift
-  verdict=
-  echo "=== $name: $*"
-  if "$@"; then
-    results+=("PASS $name$verdict")
+  echo "=== $name started $(date -u '+%F %R'): $*"
+  if "$@" > $logs/$name.log 2>&1; then
+    echo PASS > $logs/$name.result
   else
-    results+=("FAIL $name$verdict")
-    failed=$((failed + 1))
+    echo FAIL > $logs/$name.result
   fi
+  echo "=== $name ended $(date -u '+%F %R'): $(cat $logs/$name.result)"
 }
 
 # only SIGNOFF PASS signs a level off, although OPEN and PARTIAL exit 0 too
 judge() {
   local level=$1
-  local options=(-j ${NUM_CORES:-8} --out build/signoff/$level)
+  local options=(-j $2 --out build/signoff/$level)
   [ "$record" = 1 ] && options+=(--record)
-  local output=$(mktemp)
-  signoff run signoff/$level.toml "${options[@]}" 2>&1 | tee $output
-  local status=${PIPESTATUS[0]}
-  verdict=" ($(tail -1 $output))"
-  rm -f $output
-  [ $status -eq 0 ] && [[ $verdict == " (SIGNOFF PASS"* ]]
+  signoff run signoff/$level.toml "${options[@]}" 2>&1 || return 1
+  [[ $(tail -1 $logs/signoff-$level.log) == "SIGNOFF PASS"* ]]
 }
 
-# layout of both levels and the hand-off views
+# the lane's sign-off run goes beside the top's layout, which reads only the lane's final views. the top's sign-off
+# run waits for it, because its levels check reads the lane's verdict.
+names+=(lane)
 item lane make lane
+names+=(signoff-rxeq_lane)
+item signoff-rxeq_lane judge rxeq_lane $((cores / 2)) &
+lane_judge=$!
+names+=(top)
 item top make top
-item views make views
+wait $lane_judge
 
-# the lane first, because the top's levels check reads the lane's verdict
-item signoff-rxeq_lane judge rxeq_lane
-item signoff-rxeq_top judge rxeq_top
-
+# the views, the top's sign-off run and the own checks all read the final databases
+names+=(views signoff-rxeq_top "$@")
+item views make views &
+item signoff-rxeq_top judge rxeq_top $cores &
 for target in "$@"; do
   item $target make $target
 done
+wait
 
 echo
-printf '%s\n' "${results[@]}"
+failed=0
+for name in "${names[@]}"; do
+  result=$(cat $logs/$name.result 2>/dev/null || echo FAIL)
+  verdict=
+  [[ $name == signoff-* ]] && verdict=" ($(tail -1 $logs/$name.log))"
+  echo "$result $name$verdict"
+  [ "$result" = PASS ] || failed=$((failed + 1))
+done
 [ "$record" = 1 ] && echo "runs/signoff.csv now holds this run's figures and is to be committed with it"
-echo "signoff: $((${#results[@]} - failed)) passed, $failed failed"
+echo "signoff: $((${#names[@]} - failed)) passed, $failed failed"
 [ $failed -eq 0 ]
