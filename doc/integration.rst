@@ -162,8 +162,8 @@ and ``func_b`` (the same trees) the insertion misses 600 ps and the skew passes:
 643.4 ps. In ``shift`` both miss, the lanes' registers taking ``scan_clk`` from 746.9 to 773.4 ps, the latest 81.2 ps
 after the latest of the top's flip-flops (639.6 to 692.2 ps). After its last global-route
 session the top's own sinks spread from 525.1 to 668.9 ps at SS, both ends SRAM clock pins (``u_eyemap3`` and
-``u_eyemap7``). Three trunk designs have missed the 600 ps limit, and the run record *core_clk trunk trials* sets out
-the floorplan change that it would need.
+``u_eyemap7``). Three trunk designs have missed the 600 ps limit, and a floorplan with the eye-map block at the centre
+gained nothing at the tree stage (run record *core_clk trunk trials*).
 
 The ``core_clk`` pin is at the north centre (x = 687.12 um) and feeds the AO22 test mux (``u_core_clock_mux/u_mux``)
 alone. The flow moves the mux under the pin, and the mux's output drives a spine of BUFx16f stages about 100 um apart,

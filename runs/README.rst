@@ -55,6 +55,7 @@ run level what                           stage reached    WNS       TNS         
 34  top   shift output margin, clean     ECO stage failed met       0           +19.9 ps  0        0       global route, 38,890 cells
 35  top   ECO neighbours, clean rebuild  ECO route faults met       0           +16.7 ps  0        492     4,747 um2 cells
 36  top   ECO route in own sessions      routed, ECO, GDS +52.3 ps  0           +6.5 ps   0        0       4,747 um2 cells
+37  top   trial: eye-map block at centre clock tree       not read  not read    not read  not run  not run 148,176 um2 die
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
 
 Release 1.0 is commit 61f260b: run 35's lane and run 36's top, whose ``signoff run --release`` passed at both levels
@@ -77,7 +78,8 @@ Records:
   sign-off run.
 * ``top_route.rst`` (runs 15, 16, 18 and 19): the top's clock trees, routing, scan chains, the decisions' forwarded
   clock, and the first whole sign-off run of the top.
-* ``top_clock_trunk.rst``: three trials of the top's core_clk trunk against the 600 ps insertion limit.
+* ``top_clock_trunk.rst`` (run 37): trials of the top's core_clk trunk against the 600 ps insertion limit, and the
+  floorplan with the eye-map block at the centre.
 * ``lane_signoff_pass.rst`` and ``lane_signoff_pass.txt`` (run 17): the lane rebuilt from synthesis, its passing
   sign-off run and the mended forwarded clock in its views.
 * ``checks_rate_switch.rst`` (run 20): the lane routed again with its switch kept from hold repair.

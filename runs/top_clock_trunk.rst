@@ -184,6 +184,55 @@ With the engines at the centre the farthest sinks would be the end lanes' regist
 root and 130 ps inside the lane, near 520 ps. The same move shortens the engines' path to the encoder at the centre,
 which misses setup by 29.9 ps in run 19.
 
+Eye-map block at the centre (run 37)
+------------------------------------
+
+Run 37 tried the floorplan change of the table above on run 35's lane views and run 35's top synthesis, through the
+tree stage at four threads. Lanes 0 to 3 stood 2 um from the west edge and lanes 4 to 7 2 um from the east edge, with
+the eight SRAMs between them at the centre, maps 0 to 3 facing west and 4 to 7 facing east, each with its 12.1 um
+engine channel on its pin side and maps 3 and 4 back to back 2.16 um apart. The lane row's keep-out became one region
+for each group of four lanes. The die came to 1,418.09 by 104.49 um (148,176 um2). The tree script ran unchanged.
+
+.. code-block:: text
+
+   u_lane0                  R0    3.456 to  142.722 um
+   u_lane3                  R0  445.392 to  584.658 um
+   u_eyemap0/u_sram/u_macro R0  604.800 to  621.520 um
+   u_eyemap4/u_sram/u_macro MY  710.128 to  726.848 um
+   u_lane4                  R0  833.760 to  973.026 um
+   u_lane7                  R0 1275.696 to 1414.962 um
+
+The global placement put every engine in its channel, and the tree stage read:
+
+.. code-block:: text
+
+   spine west: 6 stages 94.4 um apart, the last at 120.1 um
+   spine east: 6 stages 101.3 um apart, the last at 1294.5 um
+   pass 0: target 733.6 ps, taps 206.1 to 733.6 ps, SRAMs 188.2 to 332.9 ps
+   pass 2: target 745.4 ps, taps 720.8 to 745.4 ps, SRAMs 713.9 to 727.5 ps
+   tap core_clk_u_lane0                        2 delay buffers, 738.3 ps
+   tap core_clk_u_lane7                        1 delay buffers, 736.8 ps
+   tap core_clk_leaf13                        21 delay buffers, 744.7 ps
+
+======================================= ================== ===================
+tree stage, placement estimate          run 35 (release)   run 37 (block at
+                                                           the centre)
+======================================= ================== ===================
+target after the last pass              727.3 ps           745.4 ps
+core_clk delay buffers                  274                483
+hold buffers inserted                   1,820              6,380
+======================================= ================== ===================
+
+The estimate in the table above was wrong. It took the lanes' registers as about six spine stages from the root, but
+the end lanes' core_clk pins then lie 614 um (lane 0) and 659 um (lane 7) from the test mux at x = 686.5 um, where the
+engines' registers stood 662 to 717 um from it before, and a lane adds 121.1 ps of its own tree to its pin. The end
+lanes became the latest taps, with one or two delay buffers, and the engines at the centre waited behind 15 to 21
+each. The change gained nothing at the tree stage and cost three times the hold buffers, so it was not taken further
+and the flow keeps the SRAM groups at the ends. Whichever floorplan is used, the latest sinks lie 614 to 717 um from
+the root, either the end lanes' pins with 121.1 ps of lane tree behind them or the end engines' registers with 80 to
+110 ps of local tree, so the 600 ps limit depends on the spine's delay per 100 um and on the lane's own core_clk
+latency, not on where the engines stand.
+
 Not run
 -------
 

@@ -72,8 +72,9 @@ Closed:
 Open, listed in `signoff/pending` with its figure:
 
 * core_clk insertion misses 600 ps (657.2 ps in func_a and func_b, 773.4 ps in shift), and the shift skew misses
-  100 ps (148.7 ps), on run 36. Three trunk designs have missed, and runs/top_clock_trunk.rst sets out the floorplan
-  change that would meet it (engines and SRAMs toward the centre).
+  100 ps (148.7 ps), on run 36. Three trunk designs have missed, and a floorplan with the eye-map block at the
+  centre (run 37) gained nothing at the tree stage, because the end lanes then became the latest sinks
+  (runs/top_clock_trunk.rst).
 
 Not done: run 36's top continued run 35's build folder, taking its shift and func_b ECO databases, whose code path
 the new route stage left unchanged, so no `make signoff` from a clean checkout has been made on the present flow.
