@@ -1,8 +1,9 @@
 # core_clk balanced again on the global routes. the tree stage balances on placement estimates, and on run 28's
 # global routes its registers spread from 551 ps at the engines at the die's ends to 817 ps behind the long delay
 # chains at the centre, at SS. each tap's chain is set again from its arrival on the routes read back from SPEF:
-# chains are cut or lengthened so that every tap meets the latest tap's arrival without its chain, the SRAMs
-# balance_sram_lead ahead of it. the new buffers stand on their taps until the repairs' legalization.
+# chains are cut or lengthened so that every register and lane tap meets the latest one's arrival without its chain,
+# the SRAMs balance_sram_lead ahead of it, and scan_clk's lane taps are set the same way against the test mux. the new
+# buffers stand on their taps until the repairs' legalization.
 source flow/top_clock_procs.tcl
 set block [ord::get_db_block]
 set balance_sram_lead 30.0
@@ -66,7 +67,63 @@ foreach tap $taps {
   dict set tap_sinks $tap [tap_sinks $tap]
 }
 
-for {set pass 0} {$pass < 2} {incr pass} {
+# an SRAM's clock buffer hangs below a register tap, whose chain it shares
+proc parent_tap {tap} {
+  set net [[[lindex [concat [chain $tap] [list $tap]] 0] findITerm A] getNet]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { error "no register tap above [$tap getName]" }
+    if {[regexp {^core_clk_leaf[0-9]+$} [$driver getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set parents {}
+foreach tap $taps {
+  if {[string match u_eyemap* [$tap getName]]} { dict set parents $tap [parent_tap $tap] }
+}
+set registers {}
+foreach tap $taps {
+  if {![dict exists $parents $tap]} { lappend registers $tap }
+}
+
+# a tap's chain cut or lengthened to want buffers, the new ones on the tap
+proc set_chain {tap chain want} {
+  set have [llength $chain]
+  set input [$tap findITerm A]
+  if {$want < $have} {
+    if {$want} {
+      set keep [[[lindex $chain [expr {$want - 1}]] findITerm Y] getNet]
+    } else {
+      set keep [[[lindex $chain 0] findITerm A] getNet]
+    }
+    $input disconnect
+    foreach buffer [lrange $chain $want end] {
+      set net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    $input connect $keep
+  } elseif {$want > $have} {
+    lassign [$tap getLocation] x y
+    set net [$input getNet]
+    set index [expr {[llength $chain] ? [regsub {.*_delay} [[lindex $chain end] getName] {}] + 1 : 0}]
+    for {set i $have} {$i < $want} {incr i} {
+      set name [$tap getName]_delay$index
+      set next [add_net ${name}_net]
+      add_buffer $name BUFx4_ASAP7_75t_$::vt [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $net $next
+      set net $next
+      incr index
+    }
+    $input disconnect
+    $input connect $net
+  }
+  expr {$want - $have}
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
   # delay of one chain buffer on the routes, from the chains of four or more
   set chains {}
   set spent 0.0
@@ -87,50 +144,30 @@ for {set pass 0} {$pass < 2} {incr pass} {
   foreach tap $taps {
     set arrival [tap_arrival $tap [dict get $tap_sinks $tap]]
     dict set arrivals $tap $arrival
-    set without [expr {$arrival - [llength [dict get $chains $tap]] * $step}]
-    if {[string match u_eyemap* [$tap getName]]} { set without [expr {$without + $balance_sram_lead}] }
-    dict set bare $tap $without
+    dict set bare $tap [expr {$arrival - [llength [dict get $chains $tap]] * $step}]
   }
-  set target [tcl::mathfunc::max {*}[dict values $bare]]
+
+  # the register and lane taps set the target, and each SRAM is then set balance_sram_lead ahead of it after its
+  # register tap's change. in run 36 an SRAM's arrival less its own chain still held its register tap's chain and
+  # set the target, which left every tap three or more chain buffers (about 80 ps) late.
+  set target [tcl::mathfunc::max {*}[lmap tap $registers { dict get $bare $tap }]]
+  set wants {}
+  foreach tap $registers {
+    dict set wants $tap [expr {max(0, round(($target - [dict get $bare $tap]) / $step))}]
+  }
+  dict for {tap parent} $parents {
+    set moved [expr {([dict get $wants $parent] - [llength [dict get $chains $parent]]) * $step}]
+    set expected [expr {[dict get $bare $tap] + $moved}]
+    dict set wants $tap [expr {max(0, round(($target - $balance_sram_lead - $expected) / $step))}]
+  }
   puts [format "balance pass %d: %.1f ps a chain buffer, taps %.1f to %.1f ps, target %.1f ps" $pass $step \
     [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $target]
 
   set removed 0
   set added 0
   foreach tap $taps {
-    set chain [dict get $chains $tap]
-    set want [expr {max(0, round(($target - [dict get $bare $tap]) / $step))}]
-    set have [llength $chain]
-    set input [$tap findITerm A]
-    if {$want < $have} {
-      if {$want} {
-        set keep [[[lindex $chain [expr {$want - 1}]] findITerm Y] getNet]
-      } else {
-        set keep [[[lindex $chain 0] findITerm A] getNet]
-      }
-      $input disconnect
-      foreach buffer [lrange $chain $want end] {
-        set net [[$buffer findITerm Y] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-      }
-      $input connect $keep
-      incr removed [expr {$have - $want}]
-    } elseif {$want > $have} {
-      lassign [$tap getLocation] x y
-      set net [$input getNet]
-      set index [expr {[llength $chain] ? [regsub {.*_delay} [[lindex $chain end] getName] {}] + 1 : 0}]
-      for {set i $have} {$i < $want} {incr i} {
-        set name [$tap getName]_delay$index
-        set next [add_net ${name}_net]
-        add_buffer $name BUFx4_ASAP7_75t_$::vt [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $net $next
-        set net $next
-        incr index
-      }
-      $input disconnect
-      $input connect $net
-      incr added [expr {$want - $have}]
-    }
+    set change [set_chain $tap [dict get $chains $tap] [dict get $wants $tap]]
+    if {$change < 0} { incr removed [expr {-$change}] } else { incr added $change }
   }
   puts "balance pass $pass: $removed chain buffers removed, $added added"
   if {!$removed && !$added} break
@@ -139,4 +176,55 @@ for {set pass 0} {$pass < 2} {incr pass} {
 foreach tap $taps {
   puts [format "tap %-36s %4d delay buffers, %.1f ps" [$tap getName] [llength [chain $tap]] \
     [tap_arrival $tap [dict get $tap_sinks $tap]]]
+}
+
+# scan_clk balanced again on the same routes, as the tree stage does: the lanes' taps against the top's registers,
+# which take scan_clk at the test mux's B1 plus what the tree adds to core_clk from A1. left as the tree stage set
+# them, the lanes took scan_clk 81 ps after the top's latest register in run 36, and after the balance above would
+# have been about 180 ps after it.
+set mux [$block findInst u_core_clock_mux/u_mux]
+set scan_mux_tap [$block findInst scan_clk_mux_tap]
+set scan_taps [list $scan_mux_tap]
+set scan_pins {}
+foreach inst [$block getInsts] {
+  if {![string match scan_clk_tree* [$inst getName]]} continue
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "rxeq_lane"} {
+      lappend scan_taps $inst
+      dict set scan_pins $inst [sta_pin $iterm]
+    }
+  }
+}
+if {[llength $scan_taps] != 9} { error "scan balance: [llength $scan_taps] taps, not the mux's and eight lanes'" }
+
+proc scan_arrival {tap} {
+  if {$tap eq $::scan_mux_tap} {
+    set registers [lmap entry $::registers {
+      if {[string match core_clk_u_lane* [$entry getName]]} continue
+      tap_arrival $entry [dict get $::tap_sinks $entry]
+    }]
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    return [expr {$mean - [get_property [sta_pin [$::mux findITerm A1]] arrival_max_rise] +
+      [get_property [sta_pin [$::mux findITerm B1]] arrival_max_rise]}]
+  }
+  expr {[get_property [dict get $::scan_pins $tap] arrival_max_rise] + $::lane_internal}
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+  set bare {}
+  foreach tap $scan_taps {
+    dict set chains $tap [chain $tap]
+    dict set bare $tap [expr {[scan_arrival $tap] - [llength [dict get $chains $tap]] * $step}]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $bare]]
+  set changed 0
+  foreach tap $scan_taps {
+    set want [expr {max(0, round(($target - [dict get $bare $tap]) / $step))}]
+    incr changed [expr {abs([set_chain $tap [dict get $chains $tap] $want])}]
+  }
+  puts [format "scan balance pass %d: target %.1f ps, %d chain buffers changed" $pass $target $changed]
+  if {!$changed} break
+}
+foreach tap $scan_taps {
+  puts [format "tap %-36s %4d delay buffers, %.1f ps" [$tap getName] [llength [chain $tap]] [scan_arrival $tap]]
 }
