@@ -13,7 +13,7 @@ router's violation count at its last pass read. Run 28's and run 33's figures ar
 extracted wires in func_a (hold at FF), with the router's count after the ECO stage, run 32 was stopped in its
 second global-route session, run 34's are its global route's with the router's count after its route stage, run 35's are its final stage's on
 extracted wires in func_a (hold at FF) with the router's count after its ECO stage, and run 30's DRC count is the router's after its
-route stage. Run 19's DRC count is the router's, which sign-off's routing check repeats. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
+route stage. Run 19's DRC count is the router's, which sign-off's routing check repeats. Run 37 stopped at the tree stage, and run 38's figures are its global-route stage's, as run 18's are. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
 estimates.
 
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
@@ -56,6 +56,7 @@ run level what                           stage reached    WNS       TNS         
 35  top   ECO neighbours, clean rebuild  ECO route faults met       0           +16.7 ps  0        492     4,747 um2 cells
 36  top   ECO route in own sessions      routed, ECO, GDS +52.3 ps  0           +6.5 ps   0        0       4,747 um2 cells
 37  top   trial: eye-map block at centre clock tree       not read  not read    not read  not run  not run 148,176 um2 die
+38  top   trial: balance without SRAMs   global route     met       0           +20.2 ps  0        not run 113,132 um2 design
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
 
 Release 1.0 is commit 61f260b: run 35's lane and run 36's top, whose ``signoff run --release`` passed at both levels

@@ -233,6 +233,67 @@ the root, either the end lanes' pins with 121.1 ps of lane tree behind them or t
 110 ps of local tree, so the 600 ps limit depends on the spine's delay per 100 um and on the lane's own core_clk
 latency, not on where the engines stand.
 
+Balance on global routes (run 38)
+---------------------------------
+
+The routed figures of run 36 put every top flip-flop between 600.0 and 652.6 ps and every lane register between
+619.2 and 643.4 ps, so the whole tree stood late, not only its ends. The clock paths of run 36 (OpenSTA, flat, at SS
+with derates) showed why. Both end engines' leaves, which should have been the latest taps, still waited behind
+delay buffers:
+
+.. code-block:: text
+
+   381.3 ^ core_clk_spine_west6/Y (BUFx16f_ASAP7_75t_L)
+   426.5 ^ core_clk_leaf1_delay0/Y (BUFx4_ASAP7_75t_L)
+   452.5 ^ core_clk_leaf1_delay1/Y (BUFx4_ASAP7_75t_L)
+   478.1 ^ core_clk_leaf1_delay2/Y (BUFx4_ASAP7_75t_L)
+   506.5 ^ core_clk_leaf1_delay3/Y (BUFx4_ASAP7_75t_L)
+   525.5 ^ core_clk_leaf1/Y (BUFx12f_ASAP7_75t_L)
+   622.9 ^ u_eyemap0/held_report_field[1]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+
+The global-route stage balances the taps again on the routes read back from SPEF (``flow/top_clock_balance.tcl``).
+Its target was the latest arrival of any tap less its own chain, with 30 ps added for an SRAM. An SRAM's clock buffer
+hangs below a register tap, so its arrival holds that tap's chain as well, and the SRAMs set the target. Run 36's
+global-route log reads ``target 623.7 ps`` in its last pass, and the SRAM of ``u_eyemap3`` ended with no chain of its
+own at 595.5 ps, close to that target less the 30 ps. The register and lane taps with the shortest chains held three
+buffers each, about 80 ps that no tap needed. Because the tree stage had set scan_clk's lane taps against the same
+late registers, the lanes then took scan_clk 81 ps after the top's latest register in shift.
+
+The balance now takes its target from the register and lane taps alone and sets each SRAM 30 ps ahead of it after its
+register tap's change. It runs up to four passes, since a chain cut to nothing saves more than the average buffer
+delay that the passes use. scan_clk's lane taps are then balanced again on the same routes against the top's
+registers, as the tree stage does. Run 38 ran the global-route stage with this balance on run 35's tree database at
+six threads:
+
+.. code-block:: text
+
+   balance pass 0: 26.9 ps a chain buffer, taps 545.8 to 734.2 ps, target 560.9 ps
+   balance pass 3: 27.4 ps a chain buffer, taps 486.3 to 545.4 ps, target 528.6 ps
+   scan balance pass 0: target 563.0 ps, 32 chain buffers changed
+   tap scan_clk_tree_east_east_east            3 delay buffers, 569.0 ps
+
+The flat check (``scripts/check_clock_tree.sh``) on the global routes, at SS with derates over all 6,012 sinks:
+
+================================== =============== ======================= =======================
+figure                             run 36, routed  run 38, after balance   run 38, end of stage
+================================== =============== ======================= =======================
+balance target                     623.7 ps        528.6 ps                528.6 ps
+core_clk chain buffers             288             160                     not counted
+func_a insertion, skew             657.2, 72.1 ps  590.7, 81.2 ps          590.0, 79.8 ps
+shift insertion, skew              773.4, 148.7 ps 633.3, 87.1 ps          not run
+top flip-flops, func_a             600.0-652.6 ps  509.5-590.7 ps          510.2-590.0 ps
+lane registers, func_a             619.2-643.4 ps  530.2-566.3 ps          530.7-564.9 ps
+worst hold at global route, func_a +20.2 ps        +20.2 ps                +20.2 ps
+hold buffers, func_b session       68              36                      36
+================================== =============== ======================= =======================
+
+func_a and func_b meet both limits on the global routes, with 10 ps of insertion margin for detailed routing. In shift
+the skew meets 100 ps and the insertion misses 600 ps by 33.3 ps. scan_clk reaches the test mux's B1 through the tap
+buffer ``scan_clk_mux_tap``, so every register behind the mux takes scan_clk about 37 ps after it takes core_clk, and
+the lanes are balanced to that. The flip-flops spread over 80 ps although their taps spread over 28 ps (514.1 to 542.0
+ps), because each tap is balanced on the middle of its sinks and the eye-map leaves' local trees spread over about 50
+ps. The whole design with this balance is run 39.
+
 Not run
 -------
 
