@@ -506,8 +506,14 @@ $(VIEWS)/README.txt: $(LANE_HANDOFF) $(TOP_HANDOFF) $(call stamp,$(HANDOFF_SDC))
 # the whole run takes hours. with --record, signoff rewrites runs/signoff.csv, which must then be committed.
 SIGNOFF_RECORD ?= 1
 
+# own checks in four streams beside the top's sign-off run, the longest (flat timing, the rate-switch benches and the
+# faults) in streams of their own
+SIGNOFF_STREAMS = "check-flat-timing" "check-clock-tree check-scan-shift" \
+	"check-rate-switch $(filter-out check-flat-timing check-clock-tree check-scan-shift check-rate-switch,$(OWN_CHECKS)) \
+	lane-check-floorplan top-check-floorplan" "check-faults"
+
 signoff:
-	RECORD=$(SIGNOFF_RECORD) scripts/signoff_all.sh $(OWN_CHECKS) lane-check-floorplan top-check-floorplan check-faults
+	RECORD=$(SIGNOFF_RECORD) scripts/signoff_all.sh $(SIGNOFF_STREAMS)
 
 include mk/checks.mk
 include mk/ci.mk

@@ -1,5 +1,6 @@
 #!/bin/bash
-# usage: signoff_all.sh CHECK_TARGET..., from make signoff
+# usage: signoff_all.sh "CHECK_TARGET..." ..., from make signoff. each argument is a stream of check targets run one
+# after another, and the streams run side by side.
 # every item runs even when an earlier one failed, so that one pass gives the whole list of results. items that only
 # read a finished level run beside the next stage, each with its output in build/signoff_all/NAME.log.
 cd "$(dirname "$0")/.."
@@ -43,11 +44,12 @@ item top make top
 wait $lane_judge
 
 # the views, the top's sign-off run and the own checks all read the final databases
-names+=(views signoff-rxeq_top "$@")
+names+=(views signoff-rxeq_top)
 item views make views &
 item signoff-rxeq_top judge rxeq_top $cores &
-for target in "$@"; do
-  item $target make $target
+for stream in "$@"; do
+  names+=($stream)
+  (for target in $stream; do item $target make $target; done) &
 done
 wait
 

@@ -118,7 +118,7 @@ checks, the top's synthesis with the lane as a black box, and `signoff run --ear
 | `make lane-ci` | the lane through global placement and scan stitching, with the constraint and floorplan checks of CI |
 | `make check-*` | the project's own checks (doc/verification.rst) |
 | `make views` | copies the hand-off views of both levels (GDS, lane LEF and Liberty, netlists, SPEF, SDC of each mode) into build/views/, with a README.txt naming each file's source |
-| `make signoff` | builds both levels to GDS and their views, runs `signoff` at the lane beside the top's layout and at the top beside every own check with its faults, and prints one PASS or FAIL line for each, with each item's output in build/signoff_all/ |
+| `make signoff` | builds both levels to GDS and their views, runs `signoff` at the lane beside the top's layout and at the top beside every own check with its faults (in four streams), and prints one PASS or FAIL line for each, with each item's output in build/signoff_all/ |
 | `python3 model/gen_cases.py` | regenerates the lane cases in tests/cases/ from the reference model |
 
 `make signoff` takes several hours and is not part of CI. It passes `--record` to `signoff`, so runs/signoff.csv
