@@ -102,6 +102,8 @@ check-reset-x          four-state simulation (Icarus) of each level's RTL: no co
 check-scan-shift       a pattern shifted through every chain of each level's stitched netlist
 check-rate-switch      the clock switch's cells with annotated delays: narrowest pulse at its output, edge counts; then
                        the lane testbench's rate_switch run on the routed netlist with the lane's SDF (Icarus, SS and FF)
+check-rate-switch-top  the same two benches on the lane inside the routed top, with each lane's SDF cut from the flat
+                       top's: the switch in all eight lanes, the rate_switch run in u_lane0 and u_lane7 (SS and FF)
 check-slvt             SLVT share of a netlist's cells
 check-clock-tree       rx insertion and skew per mode in the lane, core_clk insertion and skew flat across the top
 check-flat-timing      flat timing of the top with all eight lanes, every mode and corner
@@ -119,6 +121,20 @@ time. Icarus has no timing checks, so a setup or hold miss shows only as a wrong
 default arc rather than its conditional ones, wire delays are carried on the arcs of the cells they drive except at
 clock pins, and the switch's select is held at ``rate_sel`` until ``rx_rst_n`` rises, because the switch's flip-flops
 have no reset and would stay unknown in simulation.
+
+``check-rate-switch-top`` runs the same benches on the lane as the routed top places it. For each of SS and FF one
+OpenSTA session loads the flat design as ``check-flat-timing`` does, that is the top's final netlist and SPEF with the
+lane's netlist and SPEF under each of ``u_lane0`` to ``u_lane7``, and times it with propagated clocks under the func_a
+constraints. The session measures each lane's figures for the benches and writes the SDF of the whole design, and
+``scripts/top_lane_sdf.py`` cuts each lane's cells and wires out of it under their names in the lane. A wire into the
+lane starts at the lane's pin, because the benches drive the lane's ports. An edge at a pin in the bench therefore
+stands for the edge at the output of the net's driver in the top, which is the top's port for the rx clocks and the
+last buffer of the top's tree for ``core_clk``. A wire out of the lane ends at the lane's pin with the earliest and
+latest delays to its loads in the top. The switch bench runs in all eight lanes and the short rate_switch run in
+``u_lane0`` and ``u_lane7``, at both corners. The top's own cells are not simulated, so the AFE, link, reset and
+``rate_sel`` inputs keep the bench's timing at the lane's pins, and the delays through the top's buffers on either
+side of the lane are left out. The six other lanes do not run the lane bench. Release 1.0's databases pass
+(runs/checks_rate_switch_top.rst).
 
 Mutants
 -------

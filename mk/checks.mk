@@ -16,7 +16,8 @@ TOP_CHAINS ?= $(TOP)/scan_chains.txt
 	check-scan-shift-top check-rate-switch check-slvt check-slvt-lane check-slvt-top check-clock-tree \
 	check-clock-tree-lane check-clock-tree-top check-flat-timing check-faults check-reset-x-fault \
 	check-scan-shift-fault check-rate-switch-fault check-rate-switch-lane-fault check-slvt-fault check-clock-tree-fault \
-	check-flat-timing-fault check-reset-bypass check-reset-bypass-fault
+	check-flat-timing-fault check-reset-bypass check-reset-bypass-fault check-rate-switch-top \
+	check-rate-switch-top-fault
 
 OWN_CHECKS := check-reset-x check-scan-shift check-rate-switch check-slvt check-clock-tree check-flat-timing \
 	check-reset-bypass
@@ -46,6 +47,11 @@ check-scan-shift-top:
 check-rate-switch:
 	NUM_CORES=$(CHECK_THREADS) SPEF_SS=$(LANE_CHECK_SPEF) SPEF_FF=$(LANE_CHECK_SPEF) LANE_NETLIST=$(LANE_NETLIST) \
 		scripts/check_rate_switch.sh $(LANE_CHECK_DB)
+
+# the same runs on the lane inside the routed top, with each lane's SS and FF delays from the flat top: the switch
+# bench for all eight lanes and the lane bench for two
+check-rate-switch-top:
+	NUM_CORES=$(CHECK_THREADS) scripts/check_rate_switch_top.sh $(TOP_NETLIST) $(LANE_NETLIST) $(TOP_SPEF) $(LANE_SPEF)
 
 # SLVT share of each level's cells
 check-slvt: check-slvt-lane check-slvt-top
@@ -118,6 +124,14 @@ check-rate-switch-fault:
 	NUM_CORES=$(CHECK_THREADS) SPEF_SS=$(LANE_CHECK_SPEF) SPEF_FF=$(LANE_CHECK_SPEF) LANE_NETLIST=$(LANE_NETLIST) \
 		CHECK_WORK=$(CHECKS)/faults/rate_switch/work scripts/expect_fail.sh "^SS: FAIL rate-switch: to mode B" \
 		scripts/check_rate_switch.sh $(LANE_CHECK_DB) $(CHECKS)/faults/rate_switch/rtl/rxeq_clock_switch.sv
+
+check-rate-switch-top-fault:
+	rm -rf $(CHECKS)/faults/rate_switch_top && mkdir -p $(CHECKS)/faults/rate_switch_top/rtl
+	cp rtl/rxeq_clock_switch.sv $(CHECKS)/faults/rate_switch_top/rtl/
+	patch -s -p1 -d $(CHECKS)/faults/rate_switch_top < tests/faults/rate_switch_one_stage.patch
+	NUM_CORES=$(CHECK_THREADS) CHECK_WORK=$(CHECKS)/faults/rate_switch_top/work scripts/expect_fail.sh \
+		"^SS u_lane0: FAIL rate-switch: to mode B" scripts/check_rate_switch_top.sh $(TOP_NETLIST) $(LANE_NETLIST) \
+		$(TOP_SPEF) $(LANE_SPEF) $(CHECKS)/faults/rate_switch_top/rtl/rxeq_clock_switch.sv
 
 # dec_data[0] and dec_data[1] trade output buffers, which leaves every delay annotated and the clocks as they were
 check-rate-switch-lane-fault:

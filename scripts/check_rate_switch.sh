@@ -23,10 +23,8 @@ for tool in openroad iverilog vvp python3; do
 done
 rm -rf $work
 mkdir -p $work
-scripts/kit_cell_models.sh $work/asap7_cells.v > $work/cells.log || fail "kit cell models: $(tail -1 $work/cells.log)"
-iverilog -g2012 -gspecify -ginterconnect -o $work/sim.vvp -s rate_switch_tb "$switch_source" rtl/rxeq_sync.sv \
-  rtl/rxeq_rate_sequencer.sv $work/asap7_cells.v tests/checks/rate_switch_tb.sv > $work/compile.log 2>&1 ||
-  { grep -v "sorry: ifnone\|Timing checks are not supported" $work/compile.log | head -20; fail "compilation failed"; }
+source scripts/rate_switch_steps.sh
+switch_bench_compile $work "$switch_source"
 
 status=0
 lane_corners=()
@@ -45,23 +43,10 @@ for corner in SS FF; do
     status=1
     continue
   fi
-  python3 scripts/switch_sdf.py $out/lane.sdf $out/timing.txt "$switch_source" $out/switch.sdf $kind || { status=1; continue; }
-  select_delay=$(awk '/^select_delay_ps/ {printf "%d", $2 + 0.5}' $out/timing.txt)
-
-  timeout -s KILL 600 vvp -n $work/sim.vvp +sdf=$out/switch.sdf +select_delay_ps=$select_delay > $out/sim.log 2>&1
-  code=$?
-  grep "^FAIL\|^PASS\|^narrowest\|^enable changes\|^note" $out/sim.log | sed "s/^/$corner: /"
-  if [ $code -ne 0 ]; then
-    echo "FAIL rate-switch $corner: simulation ended with code $code"
-    status=1
-  elif grep -qi "sdf.*\(error\|warning\)" $out/sim.log; then
-    echo "FAIL rate-switch $corner: the delays were not all annotated"
-    status=1
-  elif ! grep -q "^PASS rate-switch" $out/sim.log; then
-    grep -q "^FAIL rate-switch" $out/sim.log || echo "FAIL rate-switch $corner: no verdict in $out/sim.log"
-    status=1
-  else
+  if switch_bench_run $corner $out $kind "$switch_source" $work/sim.vvp; then
     lane_corners+=($corner)
+  else
+    status=1
   fi
 done
 

@@ -1,19 +1,20 @@
 #!/bin/bash
-# usage: rate_switch_lane.sh CORNER OUT NETLIST, with OUT holding the corner's lane.sdf and timing.txt and
-# CELL_MODELS the kit's cell models
+# usage: rate_switch_lane.sh CORNER OUT NETLIST [LABEL], with OUT holding the corner's lane.sdf and timing.txt and
+# CELL_MODELS the kit's cell models. LABEL leads the lines printed, the corner by default.
 set -o pipefail
 corner=$1
 out=$2
 netlist=$3
+label=${4:-$corner}
 cells=$CELL_MODELS
 limit=${LANE_SIM_SECONDS:-3600}
 
 fail() {
-  echo "FAIL rate-switch-lane $corner: $*"
+  echo "FAIL rate-switch-lane $label: $*"
   exit 1
 }
 
-[ -n "$corner" ] && [ -n "$out" ] && [ -n "$netlist" ] || fail "usage: rate_switch_lane.sh CORNER OUT NETLIST"
+[ -n "$corner" ] && [ -n "$out" ] && [ -n "$netlist" ] || fail "usage: rate_switch_lane.sh CORNER OUT NETLIST [LABEL]"
 [ -n "$cells" ] || fail "no CELL_MODELS given"
 for file in "$netlist" "$cells" $out/lane.sdf $out/timing.txt tb/rxeq_lane_tb.sv tests/checks/rate_switch_lane.sv; do
   [ -f "$file" ] || fail "$file missing"
@@ -40,8 +41,8 @@ timeout -s KILL $limit vvp -n $out/lane_sim.vvp +test=rate_switch +short_run +sd
 code=$?
 seconds=$(($(date +%s) - start))
 grep "^ERROR\|^FAIL\|^BENCH\|^sequence\|^rate_sel\|^scan aborted\|narrowest\|^AFE inputs\|^switch output\|^layout" \
-  $out/lane_sim.log | sed "s/^/$corner: /"
-echo "$corner: lane bench ran $seconds s"
+  $out/lane_sim.log | sed "s/^/$label: /"
+echo "$label: lane bench ran $seconds s"
 
 # Icarus reports an internal error for a wait on a queue's size, which it does not watch. the bench's waits of that
 # kind wake on their other operands, so that message alone is let through.
@@ -52,7 +53,7 @@ if [ $code -eq 137 ]; then
 elif [ $code -ne 0 ]; then
   fail "vvp ended with code $code, $out/lane_sim.log"
 elif [ -n "$unexpected" ]; then
-  echo "$unexpected" | sed "s/^/$corner: /"
+  echo "$unexpected" | sed "s/^/$label: /"
   fail "the delays were not all annotated or the simulator reported an error"
 elif ! grep -q "^annotated " $out/lane_sim.log; then
   fail "no annotation reported in $out/lane_sim.log"
@@ -61,4 +62,4 @@ elif grep -q "^FAIL rate-switch-lane" $out/lane_sim.log || ! grep -q "^switch ou
 elif ! grep -q "^BENCH PASS" $out/lane_sim.log || grep -q "^BENCH FAIL" $out/lane_sim.log; then
   fail "the lane bench did not pass, $out/lane_sim.log"
 fi
-echo "$corner: PASS rate-switch-lane: the lane bench's rate_switch run passes on $netlist with the $corner delays"
+echo "$label: PASS rate-switch-lane: the lane bench's rate_switch run passes on $netlist with the $corner delays"
