@@ -133,8 +133,9 @@ last buffer of the top's tree for ``core_clk``. A wire out of the lane ends at t
 latest delays to its loads in the top. The switch bench runs in all eight lanes and the short rate_switch run in
 ``u_lane0`` and ``u_lane7``, at both corners. The top's own cells are not simulated, so the AFE, link, reset and
 ``rate_sel`` inputs keep the bench's timing at the lane's pins, and the delays through the top's buffers on either
-side of the lane are left out. The six other lanes do not run the lane bench. Release 1.0's databases pass
-(runs/checks_rate_switch_top.rst).
+side of the lane are left out. The six other lanes do not run the lane bench. On release 1.0's
+``build/flow/rxeq_top/6_final.{v,spef}`` and ``build/flow/rxeq_lane/6_final.{v,spef}`` all sixteen switch runs and
+the four lane bench runs pass (runs/checks_rate_switch_top.rst).
 
 Mutants
 -------

@@ -71,11 +71,17 @@ narrowest pulse at the AO222 output, high, low        513, 487 ps   513, 487 ps 
 narrowest pulse at ``rx_clk_out``, high, low          524, 476 ps   523, 477 ps   510, 490 ps   510, 490 ps
 AFE inputs change after the clock at the pin          231 ps        228 ps        129 to 130 ps 129 to 130 ps
 bench verdict                                         BENCH PASS    BENCH PASS    BENCH PASS    BENCH PASS
-run time                                              1,358 s       1,368 s       1,400 s       1,398 s
+run time                                              1,259 s       1,310 s       1,277 s       1,260 s
 ===================================================== ============= ============= ============= =============
 
-The timing sessions and the filter took 697 s together, the sixteen switch runs about a minute, and the four lane
-bench runs, side by side on one thread each, 1,358 to 1,400 s. The whole check took 2,181 s.
+The timing sessions and the filter took 723 s together, the sixteen switch runs about a minute, and the four lane
+bench runs, side by side on one thread each, 1,259 to 1,310 s. The whole check took 2,123 s. An earlier run, whose
+summary lines the script has since reformatted, gave the same figures and verdicts in 2,181 s.
+
+The lane check's timing session and switch runs now use the same procedures as this check. Its session wrote the
+same ``timing.txt`` and ``lane.sdf`` as release 1.0's run at both corners, byte for byte. ``make check-rate-switch``
+then passed again in 1,471 s and printed the lines of release 1.0's run but for the run times, and
+``make check-rate-switch-fault`` failed as before.
 
 Damaged input
 -------------
