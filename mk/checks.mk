@@ -19,8 +19,8 @@ TOP_CHAINS ?= $(TOP)/scan_chains.txt
 	check-flat-timing-fault check-reset-bypass check-reset-bypass-fault check-rate-switch-top \
 	check-rate-switch-top-fault
 
-OWN_CHECKS := check-reset-x check-scan-shift check-rate-switch check-slvt check-clock-tree check-flat-timing \
-	check-reset-bypass
+OWN_CHECKS := check-reset-x check-scan-shift check-rate-switch check-rate-switch-top check-slvt check-clock-tree \
+	check-flat-timing check-reset-bypass
 
 checks: $(OWN_CHECKS)
 

@@ -84,6 +84,8 @@ Records:
 * ``lane_signoff_pass.rst`` and ``lane_signoff_pass.txt`` (run 17): the lane rebuilt from synthesis, its passing
   sign-off run and the mended forwarded clock in its views.
 * ``checks_rate_switch.rst`` (run 20): the lane routed again with its switch kept from hold repair.
+* ``checks_rate_switch_top.rst`` (release 1.0): the rate-switch benches on the lane inside the routed top, with
+  each lane's delays from the flat design.
 * ``lane_scan_order.rst`` (runs 21 and 22): chains kept to one clock tree with lockup latches, the scan-input bound in the
   functional modes, hold buffers by cause.
 * ``top_grid_ir.rst``: the grid's via spacing and the layer that carried the static drop, judged on run 19.

@@ -39,8 +39,8 @@ either.
 | top die, channels | channels at most 10 um | 1,419.28 x 104.49 um (148,301 um2), 8.04 um channels | doc/physical.rst |
 | SLVT share | at most 28% of cells | 0% at both levels (LVT only) | check-slvt |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.235% (VDD) and 0.217% (VSS) (run 24); top 1.84% (VDD) and 1.67% (VSS) with the lanes' power counted, 196.3 mW in all (run 36) | runs/signoff.csv, top_eco_route_sessions.rst |
-| rate switch, narrowest pulse | at least 450 ps | 487 ps (SS) and 494 ps (FF) at the switch's output in the lane bench on run 27's routed netlist with its SDF | checks_rate_switch.rst |
-| rate switch, decisions match again | within 2,000 cycles | from word 0 of the new mode, 19 edges after rate_sel changes, on run 27's routed netlist with its SS and FF delays (A to B to A at two phases and a switch in a margin dwell) | checks_rate_switch.rst |
+| rate switch, narrowest pulse | at least 450 ps | 487 ps (SS) and 494 ps (FF) at the switch's output in the lane bench on run 27's routed netlist with its SDF; inside the top of release 1.0, with each lane's delays from the flat design, 487 ps (SS) and 494 ps (FF) in u_lane0 and u_lane7, and every lane's switch bench passes | checks_rate_switch.rst, checks_rate_switch_top.rst |
+| rate switch, decisions match again | within 2,000 cycles | from word 0 of the new mode, 19 edges after rate_sel changes, on run 27's routed netlist with its SS and FF delays (A to B to A at two phases and a switch in a margin dwell), and the same in u_lane0 and u_lane7 inside the top of release 1.0 | checks_rate_switch.rst, checks_rate_switch_top.rst |
 | coverage, lines and branches | at least 90% | lane 96.7% and 96.3%; top's own modules 100% | signoff coverage |
 | scan chains | lane six, top four, at most 1,000 each | lane 792 to 798 (run 24), each through one lockup latch from its rx to its core_clk flip-flops; the die's 52 chains shift through in 1,093 cycles (run 36) | lane_outline_fixed.rst, top_eco_route_sessions.rst |
 | DRC, LVS | no error beyond a stock block's | lane clean (run 24); top of run 36: DRC on 313 windows with no judged marker, LVS clean, the router's count 0 | top_eco_route_sessions.rst |
@@ -78,8 +78,6 @@ Open, listed in `signoff/pending` with its figure:
 
 Not done: run 36's top continued run 35's build folder, taking its shift and func_b ECO databases, whose code path
 the new route stage left unchanged, so no `make signoff` from a clean checkout has been made on the present flow.
-The rate-switch check runs on the lane's routed netlist with the lane's own delays, with ideal clock edges at its
-pins, not on the lane inside the routed top.
 
 ![Routed top of run 36, signal metal](runs/top_layout.png)
 
@@ -97,8 +95,9 @@ checkout of that commit, over the same build, `signoff run --release` passed at 
     SIGNOFF PASS rxeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 and CI (`bash .ci/run` with an empty HOME, in a clean clone) ended with `ci: 7 passed, 0 failed`. The release is
-not signed off as a whole: the core_clk tree misses its limits (Status), `make signoff` was not run again from a clean
-checkout for it, and the rate-switch check was run on the lane alone.
+not signed off as a whole: the core_clk tree misses its limits (Status), and `make signoff` was not run again from a
+clean checkout for it. The rate-switch benches ran on the lane inside its top after the release, with the check
+added since (`make check-rate-switch-top`), and pass.
 
 ## Building and testing
 
