@@ -172,7 +172,8 @@ tap buffer of its own: one on each lane's ``core_clk`` pin and one on each group
 the tree builder makes a local tree. Each SRAM's clock pin has its own buffer, fed from the nearest register tap.
 Delay chains ahead of the early taps bring every tap to the latest, the lanes counted with their own ``core_clk``
 latency and the SRAMs 30 ps ahead of the registers. The chains are set at the tree stage on placement estimates and
-set again on the global routes. The spine nets keep twice the default spacing at the default width. In ``shift`` the
+set again on the global routes, where the register and lane taps alone set the target and ``scan_clk``'s lane taps
+are balanced again against the registers behind the mux. The spine nets keep twice the default spacing at the default width. In ``shift`` the
 mux passes ``scan_clk`` to the same trees, and ``scan_clk`` reaches the lanes' pins on a binary tree of its own along
 the strip.
 

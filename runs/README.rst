@@ -13,7 +13,7 @@ router's violation count at its last pass read. Run 28's and run 33's figures ar
 extracted wires in func_a (hold at FF), with the router's count after the ECO stage, run 32 was stopped in its
 second global-route session, run 34's are its global route's with the router's count after its route stage, run 35's are its final stage's on
 extracted wires in func_a (hold at FF) with the router's count after its ECO stage, and run 30's DRC count is the router's after its
-route stage. Run 19's DRC count is the router's, which sign-off's routing check repeats. Run 37 stopped at the tree stage, and run 38's figures are its global-route stage's, as run 18's are. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
+route stage. Run 19's DRC count is the router's, which sign-off's routing check repeats. Run 37 stopped at the tree stage, and run 38's figures are its global-route stage's, as run 18's are, and run 39's are its sign-off run's. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
 estimates.
 
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
@@ -57,6 +57,7 @@ run level what                           stage reached    WNS       TNS         
 36  top   ECO route in own sessions      routed, ECO, GDS +52.3 ps  0           +6.5 ps   0        0       4,747 um2 cells
 37  top   trial: eye-map block at centre clock tree       not read  not read    not read  not run  not run 148,176 um2 die
 38  top   trial: balance without SRAMs   global route     met       0           +20.2 ps  0        not run 113,132 um2 design
+39  top   make signoff, clean checkout   routed, ECO, GDS +52.3 ps  0           +14.2 ps  0        0       4,592.5 um2 cells
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
 
 Release 1.0 is commit 61f260b: run 35's lane and run 36's top, whose ``signoff run --release`` passed at both levels
@@ -84,6 +85,7 @@ Records:
 * ``lane_signoff_pass.rst`` and ``lane_signoff_pass.txt`` (run 17): the lane rebuilt from synthesis, its passing
   sign-off run and the mended forwarded clock in its views.
 * ``checks_rate_switch.rst`` (run 20): the lane routed again with its switch kept from hold repair.
+* ``make_signoff_clean.rst`` (run 39): the first make signoff of the present flow from a clean checkout.
 * ``checks_rate_switch_top.rst`` (release 1.0): the rate-switch benches on the lane inside the routed top, with
   each lane's delays from the flat design.
 * ``lane_scan_order.rst`` (runs 21 and 22): chains kept to one clock tree with lockup latches, the scan-input bound in the

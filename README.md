@@ -15,7 +15,7 @@ horizontal bars are the M6 power straps between the bands left to the top's rout
 
 ## Targets and results
 
-Figures come from the build of commit 5ef7df6 and the runs that its records name: the lane from run 24, which runs
+Figures come from the build of commit 5ef7df6 and the runs that its records name, and from run 39 (commit 8200b61) where a row names it: the lane from run 24, which runs
 27 and 35 rebuilt with the same figures and passing sign-off runs, and the top from run 36, built on run 35's lane,
 with its whole sign-off run (runs/signoff.csv) and the flat checks of runs/top_eco_route_sessions.rst. The top's
 figures rest on the lane's Liberty views and the SRAM's typical-only Liberty, and are estimates where they depend on
@@ -29,10 +29,10 @@ either.
 | lane setup and hold slack | at least 0 | setup +44.1 ps (func_a, SS), hold +9.2 ps, worst over every mode and corner | runs/signoff.csv |
 | rx insertion, lane pin through the switch | at most 350 ps | 266.0 ps (func_a), 265.8 ps (func_b), 288.8 ps (shift), SS with derates (run 24) | lane_outline_fixed.rst |
 | rx skew, each mode | at most 80 ps | 14.3 ps in each mode (run 24) | lane_outline_fixed.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 36); with --release, 30 checks (release 1.0) | top_eco_route_sessions.rst, runs/signoff.csv |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 36, and run 39 from a clean checkout); with --release, 30 checks (release 1.0) | top_eco_route_sessions.rst, runs/signoff.csv |
 | top setup and hold slack | at least 0 | setup +52.3 ps, hold +6.5 ps, worst over every mode and corner (run 36) | runs/signoff.csv |
 | flat timing, top with eight lanes | at least 0 | run 36: every mode passes at SS and FF (setup at least +40.4 ps, hold at least +7.5 ps) | top_eco_route_sessions.rst |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | run 36 at SS with derates: 657.2 ps and 72.1 ps (func_a and func_b), 773.4 ps and 148.7 ps (shift); three trunk designs have missed 600 ps | top_eco_route_sessions.rst, top_clock_trunk.rst |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | run 39 at SS with derates: 585.6 ps and 83.1 ps (func_a and func_b), 664.6 ps and 121.8 ps (shift, misses); run 36: 657.2 and 72.1 ps, 773.4 and 148.7 ps | make_signoff_clean.rst, top_clock_trunk.rst |
 | lane size | about 28,000 cells | 49,216 cells at synthesis (FFE_TAPS = 2), 52,598 routed (runs 24 and 27) | lane_ffe_taps.rst, runs/signoff.csv |
 | top size | about 16,000 cells | 23,126 at synthesis, 39,539 routed (4,747.0 um2) (run 36) | runs/signoff.csv, top_eco_route_sessions.rst |
 | lane outline | 1.6:1, long edge south, 54% start | 139.27 x 87.21 um (12,145 um2), 53.9% start (run 24) | lane_outline_fixed.rst |
@@ -71,13 +71,16 @@ Closed:
 
 Open, listed in `signoff/pending` with its figure:
 
-* core_clk insertion misses 600 ps (657.2 ps in func_a and func_b, 773.4 ps in shift), and the shift skew misses
-  100 ps (148.7 ps), on run 36. Three trunk designs have missed, and a floorplan with the eye-map block at the
-  centre (run 37) gained nothing at the tree stage, because the end lanes then became the latest sinks
-  (runs/top_clock_trunk.rst).
+* core_clk in shift: on run 39 the insertion from scan_clk is 664.6 ps and the skew 121.8 ps, against 600 ps and
+  100 ps. func_a and func_b meet both limits since the global-route balance no longer lets the SRAMs set its target
+  (585.6 ps and 83.1 ps, run 39, against 657.2 ps and 72.1 ps on run 36). Three trunk designs and a floorplan with
+  the eye-map block at the centre (run 37) had missed before (runs/top_clock_trunk.rst).
 
-Not done: run 36's top continued run 35's build folder, taking its shift and func_b ECO databases, whose code path
-the new route stage left unchanged, so no `make signoff` from a clean checkout has been made on the present flow.
+`make signoff` from a clean checkout (run 39, commit 8200b61, after `make lane` and the top's stages through global
+routing from earlier commits with the same sources) gave SIGNOFF PASS at both levels and every own check but the
+core_clk tree in shift (runs/make_signoff_clean.rst). Its lane is byte for byte release 1.0's. Its top differs from
+release 1.0's in the clock balance, and no `--release` run or layout picture was made of it, so the release and the
+figures above stay on run 36 where the table does not name run 39.
 
 ![Routed top of run 36, signal metal](runs/top_layout.png)
 
