@@ -272,8 +272,12 @@ top-place: $(TOP)/4_2_scan_stitch.odb
 	$(call OPENROAD,$(TOP),flow/top_place.tcl,4_place,$(TOP_MACROS))
 
 # top clock tree, global and detailed routing, fill and final views, each from the previous stage's database
+# the clock balance reads scan_clk's latency inside the lane from the lane's shift view, written beside its model
+$(LANE)/views/rxeq_lane_ss_shift.lib: $(LANE_VIEWS) ;
+
 $(TOP)/5_1_cts.odb: $(TOP)/4_place.odb \
-	$(call stamp,flow/top_cts.tcl flow/top_corners.tcl flow/top_lane_row.tcl flow/top_clock_procs.tcl)
+	$(call stamp,flow/top_cts.tcl flow/top_corners.tcl flow/top_lane_row.tcl flow/top_clock_procs.tcl \
+		$(TOP_LANE_VIEWS)/rxeq_lane_ss_shift.lib)
 	$(MAKE) top-cts
 
 # then hold in every mode, one mode a session, on placement estimates and again on the global routes
@@ -283,7 +287,7 @@ $(TOP)/5_cts.odb: $(TOP)/5_1_cts.odb \
 
 $(TOP)/6_1_global_route.odb: $(TOP)/5_cts.odb \
 	$(call stamp,flow/top_global_route.tcl flow/top_lane_row.tcl flow/top_clock_balance.tcl flow/top_clock_procs.tcl \
-		$(foreach mode,$(MODES),constraints/rxeq_top_$(mode).sdc))
+		$(TOP_LANE_VIEWS)/rxeq_lane_ss_shift.lib $(foreach mode,$(MODES),constraints/rxeq_top_$(mode).sdc))
 	$(MAKE) top-global-route
 
 $(TOP)/6_2_route.odb: $(TOP)/6_1_global_route.odb $(call stamp,flow/top_route.tcl)

@@ -181,10 +181,10 @@ foreach tap $taps {
 # scan_clk balanced again on the same routes, as the tree stage does: the lanes' taps against the top's registers,
 # which take scan_clk at the test mux's B1 plus what the tree adds to core_clk from A1. left as the tree stage set
 # them, the lanes took scan_clk 81 ps after the top's latest register in run 36, and after the balance above would
-# have been about 180 ps after it.
+# have been about 180 ps after it. the mux has no chain, so a lane later than the registers stays so and is reported.
+set lane_scan_internal [lane_scan_latency [lindex $::env(MACRO_LIB_SS) 0]]
 set mux [$block findInst u_core_clock_mux/u_mux]
-set scan_mux_tap [$block findInst scan_clk_mux_tap]
-set scan_taps [list $scan_mux_tap]
+set scan_taps {}
 set scan_pins {}
 foreach inst [$block getInsts] {
   if {![string match scan_clk_tree* [$inst getName]]} continue
@@ -195,36 +195,38 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $scan_taps] != 9} { error "scan balance: [llength $scan_taps] taps, not the mux's and eight lanes'" }
+if {[llength $scan_taps] != 8} { error "scan balance: [llength $scan_taps] lane taps, not eight" }
+
+proc scan_reference {} {
+  set registers [lmap entry $::registers {
+    if {[string match core_clk_u_lane* [$entry getName]]} continue
+    tap_arrival $entry [dict get $::tap_sinks $entry]
+  }]
+  set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  expr {$mean - [get_property [sta_pin [$::mux findITerm A1]] arrival_max_rise] +
+    [get_property [sta_pin [$::mux findITerm B1]] arrival_max_rise]}
+}
 
 proc scan_arrival {tap} {
-  if {$tap eq $::scan_mux_tap} {
-    set registers [lmap entry $::registers {
-      if {[string match core_clk_u_lane* [$entry getName]]} continue
-      tap_arrival $entry [dict get $::tap_sinks $entry]
-    }]
-    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-    return [expr {$mean - [get_property [sta_pin [$::mux findITerm A1]] arrival_max_rise] +
-      [get_property [sta_pin [$::mux findITerm B1]] arrival_max_rise]}]
-  }
-  expr {[get_property [dict get $::scan_pins $tap] arrival_max_rise] + $::lane_internal}
+  expr {[get_property [dict get $::scan_pins $tap] arrival_max_rise] + $::lane_scan_internal}
 }
 
 for {set pass 0} {$pass < 4} {incr pass} {
-  set bare {}
-  foreach tap $scan_taps {
-    dict set chains $tap [chain $tap]
-    dict set bare $tap [expr {[scan_arrival $tap] - [llength [dict get $chains $tap]] * $step}]
-  }
-  set target [tcl::mathfunc::max {*}[dict values $bare]]
+  set target [scan_reference]
   set changed 0
   foreach tap $scan_taps {
-    set want [expr {max(0, round(($target - [dict get $bare $tap]) / $step))}]
-    incr changed [expr {abs([set_chain $tap [dict get $chains $tap] $want])}]
+    set chain [chain $tap]
+    set bare [expr {[scan_arrival $tap] - [llength $chain] * $step}]
+    set want [expr {max(0, round(($target - $bare) / $step))}]
+    incr changed [expr {abs([set_chain $tap $chain $want])}]
   }
-  puts [format "scan balance pass %d: target %.1f ps, %d chain buffers changed" $pass $target $changed]
+  puts [format "scan balance pass %d: registers at %.1f ps, %d chain buffers changed" $pass $target $changed]
   if {!$changed} break
 }
+set target [scan_reference]
+puts [format "top registers from scan_clk %.1f ps" $target]
 foreach tap $scan_taps {
-  puts [format "tap %-36s %4d delay buffers, %.1f ps" [$tap getName] [llength [chain $tap]] [scan_arrival $tap]]
+  set arrival [scan_arrival $tap]
+  puts [format "tap %-36s %4d delay buffers, %.1f ps%s" [$tap getName] [llength [chain $tap]] $arrival \
+    [expr {$arrival > $target + $step ? ", later than the registers" : ""}]]
 }

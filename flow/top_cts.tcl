@@ -181,7 +181,9 @@ foreach group $groups {
 create_ndr -name core_clk_trunk -spacing *2
 foreach net $spine_nets { assign_ndr -ndr core_clk_trunk -net [$net getName] }
 
-# scan_clk to the lanes on a binary tree in x, a leaf on each lane's pin, and into the test mux through a tap
+# scan_clk to the lanes on a binary tree in x, a leaf on each lane's pin, and straight from the port into the test
+# mux. a tap buffer ahead of the mux put the top's registers 40 ps later in shift than in the functional modes, and the
+# lanes were balanced to that (run 39).
 set repeater_step 100.0
 proc build_tree {name input left right y leaves sinks} {
   set centre [expr {($left + $right) / 2.0}]
@@ -224,10 +226,8 @@ foreach leaf $tree_leaves {
     if {[$iterm getInst] ne $leaf} { lappend scan_taps [list $leaf $iterm] }
   }
 }
-set scan_mux_net [add_net scan_clk_mux_net]
 [$mux findITerm B1] disconnect
-[$mux findITerm B1] connect $scan_mux_net
-set scan_mux_tap [add_buffer scan_clk_mux_tap BUFx4_ASAP7_75t_$vt $mux_x $scan_clk_y $scan_clk_net $scan_mux_net]
+[$mux findITerm B1] connect $scan_clk_net
 
 # local trees
 clock_tree_synthesis -clk_nets [lmap entry $register_taps { [[[lindex $entry 0] findITerm Y] getNet] getName }] \
@@ -260,8 +260,7 @@ foreach clock_pin $srams {
 }
 
 set chains [dict create]
-foreach tap [concat [list $scan_mux_tap] [lmap entry [concat $lane_taps $register_taps $sram_taps $scan_taps] {
-  lindex $entry 0 }]] {
+foreach tap [lmap entry [concat $lane_taps $register_taps $sram_taps $scan_taps] { lindex $entry 0 }] {
   dict set chains [$tap getName] {}
 }
 
@@ -339,20 +338,23 @@ dict for {tap latency} [dict merge [arrivals] [sram_arrivals]] {
 }
 
 # scan_clk, as shift will see it: the registers behind the test mux take scan_clk's arrival at B1 plus what the tree
-# adds to core_clk from A1, and the lanes their pin arrival plus their core side's latency. the links meet only the
-# lanes' core side, whose flip-flops take scan_clk through the lane's own test mux onto its core_clk tree, and the
-# joined view gives scan_clk no clock tree path of its own.
-set lane_scan_internal $lane_internal
+# adds to core_clk from A1, and the lanes their pin arrival plus their core side's latency from scan_clk. the links
+# meet only the lanes' core side, whose flip-flops take scan_clk through the lane's own test mux onto its core_clk
+# tree. the mux has no chain, so only the lanes' taps are delayed, and a lane later than the registers is reported.
+set lane_scan_internal [lane_scan_latency $lane_view]
+puts [format "lane core side latency from scan_clk inside the lane %.1f ps" $lane_scan_internal]
 proc pin_arrival {iterm} {
   get_property [sta_pin $iterm] arrival_max_rise
 }
 
-proc scan_arrivals {} {
-  estimate_parasitics -placement
+proc scan_reference {} {
   set registers [expr {([tcl::mathop::+ {*}[lmap entry $::register_taps { midrange [lindex $entry 1] }]]) /
     [llength $::register_taps]}]
-  set found [dict create $::scan_mux_tap [expr {$registers - [pin_arrival [$::mux findITerm A1]] +
-    [pin_arrival [$::mux findITerm B1]]}]]
+  expr {$registers - [pin_arrival [$::mux findITerm A1]] + [pin_arrival [$::mux findITerm B1]]}
+}
+
+proc scan_arrivals {} {
+  set found {}
   foreach entry $::scan_taps {
     dict set found [lindex $entry 0] [expr {[pin_arrival [lindex $entry 1]] + $::lane_scan_internal}]
   }
@@ -360,22 +362,25 @@ proc scan_arrivals {} {
 }
 
 for {set pass 0} {$pass < 2} {incr pass} {
-  set found [scan_arrivals]
-  set target [tcl::mathfunc::max {*}[dict values $found]]
+  estimate_parasitics -placement
+  set target [scan_reference]
   set added 0
-  dict for {tap latency} $found {
+  dict for {tap latency} [scan_arrivals] {
     set count [expr {int(($target - $latency) / $delay_step)}]
     if {$count > 0} {
       delay_tap $tap $count
       incr added $count
     }
   }
-  puts [format "scan pass %d: target %.1f ps, %d delay buffers" $pass $target $added]
+  puts [format "scan pass %d: registers at %.1f ps, %d delay buffers" $pass $target $added]
   if {!$added} break
 }
+estimate_parasitics -placement
+set target [scan_reference]
+puts [format "top registers from scan_clk %.1f ps" $target]
 dict for {tap latency} [scan_arrivals] {
-  puts [format "tap %-36s %4d delay buffers, %.1f ps" [$tap getName] [llength [dict get $chains [$tap getName]]] \
-    $latency]
+  puts [format "tap %-36s %4d delay buffers, %.1f ps%s" [$tap getName] [llength [dict get $chains [$tap getName]]] \
+    $latency [expr {$latency > $target + $delay_step ? ", later than the registers" : ""}]]
 }
 
 # legal rows for the new buffers
