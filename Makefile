@@ -295,7 +295,8 @@ $(TOP)/6_2_route.odb: $(TOP)/6_1_global_route.odb $(call stamp,flow/top_route.tc
 
 # then hold, slew and setup on the extracted wires
 $(TOP)/6_3_3_eco_func_a.odb: $(TOP)/6_2_route.odb \
-	$(call stamp,flow/top_eco.tcl flow/top_lane_row.tcl $(foreach mode,$(MODES),constraints/rxeq_top_$(mode).sdc))
+	$(call stamp,flow/top_eco.tcl flow/top_eco_scan_balance.tcl flow/top_clock_procs.tcl flow/top_lane_row.tcl \
+		$(TOP_LANE_VIEWS)/rxeq_lane_ss_shift.lib $(foreach mode,$(MODES),constraints/rxeq_top_$(mode).sdc))
 	$(MAKE) top-eco
 
 $(TOP)/6_3_eco.odb: $(TOP)/6_3_3_eco_func_a.odb $(call stamp,flow/top_eco_route.tcl)

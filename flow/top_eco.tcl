@@ -56,6 +56,12 @@ if {$last} {
   close $report
 }
 set clean [expr {$hold_slack >= $hold_margin && $setup_slack >= 0 && $misses == 0}]
+source flow/top_eco_scan_balance.tcl
+set scan_plan {}
+if {$::env(MODE) eq "shift"} {
+  set scan_plan [scan_balance_plan]
+  if {[dict size $scan_plan]} { set clean 0 }
+}
 if {$last && (![design_is_routed] || $route_faults > 0)} {
   set clean 0
 }
@@ -76,6 +82,7 @@ foreach net [$block getNets] {
 
 # repairs, with case analysis on the test ports lifted for slew as in the earlier stages
 global_route -start_incremental -resistance_aware
+set scan_nets [scan_balance_apply $scan_plan]
 repair_design -slew_margin 10
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10
@@ -170,6 +177,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco $::env(MODE): $neighbour_nets signal nets of neighbouring cells to route again"
+foreach net $scan_nets {
+  dict set changed [$net getName] $net
+}
 
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
