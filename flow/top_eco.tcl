@@ -32,7 +32,6 @@ estimate_parasitics -placement
 foreach scene {slow fast} {
   read_spef -corner $scene -reduce $spef
 }
-file delete $spef
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
@@ -68,6 +67,7 @@ if {$last && (![design_is_routed] || $route_faults > 0)} {
 if {$clean} {
   puts "eco $::env(MODE): nothing to repair, $::env(SOURCE).odb passes unchanged"
   file copy -force $source $result
+  file delete $spef
   exit
 }
 
@@ -83,6 +83,15 @@ foreach net [$block getNets] {
 # repairs, with case analysis on the test ports lifted for slew as in the earlier stages
 global_route -start_incremental -resistance_aware
 set scan_nets [scan_balance_apply $scan_plan]
+
+# repair_design refuses the parasitics read above once the tree's nets are edited (EST-0104), so they are read again
+if {[llength $scan_nets]} {
+  estimate_parasitics -placement
+  foreach scene {slow fast} {
+    read_spef -corner $scene -reduce $spef
+  }
+}
+file delete $spef
 repair_design -slew_margin 10
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10
