@@ -140,10 +140,10 @@ rx skew, each mode                                      80 ps   14.3 ps         
 ``laneN_rx_clk_out`` after ``laneN_rx_clk_b``, func_b           279.8 to 287.2 ps    142.8 to 146.4 ps 36, flat
 ``core_clk``, mean arrival at the management registers          602.6 ps             385.1 ps          28
 ``core_clk`` port skew at the management registers      100 ps  156.0 ps             55.6 ps           28
-``core_clk`` insertion, flat                            600 ps  657.2 ps, and        not measured      36, flat
-                                                                773.4 ps in shift
-``core_clk`` skew, flat                                 100 ps  72.1 ps, and         not measured      36, flat
-                                                                148.7 ps in shift
+``core_clk`` insertion, flat                            600 ps  580.5 ps, and        not measured      40, flat
+                                                                596.9 ps in shift
+``core_clk`` skew, flat                                 100 ps  80.4 ps, and         not measured      40, flat
+                                                                84.8 ps in shift
 ======================================================= ======= ==================== ================= ========
 
 The rx figures are the clock tree check's on the routed lane of run 24. Run 27 rebuilt that lane with the same
@@ -155,15 +155,12 @@ arrival less that mean. At SS the latest was ``u_encoder/source_ready[4]`` at 75
 and at TT the port skew was 93.0 ps, which passed. Run 33's sign-off run passes the port skew check, and its record
 gives no figure for it.
 
-The flat ``core_clk`` figures are the clock tree check's on run 36 with run 35's lane, at SS with derates, over the
+The flat ``core_clk`` figures are the clock tree check's on run 40 with run 35's lane, at SS with derates, over the
 top's flip-flops, its eight SRAM clock pins and the ``core_clk`` registers of each lane (6,012 sinks). In ``func_a``
-and ``func_b`` (the same trees) the insertion misses 600 ps and the skew passes: the SRAM clock pins arrive from
-585.1 to 657.2 ps, the top's 3,860 flip-flops from 600.0 to 652.6 ps and the lanes' 2,144 registers from 619.2 to
-643.4 ps. In ``shift`` both miss, the lanes' registers taking ``scan_clk`` from 746.9 to 773.4 ps, the latest 81.2 ps
-after the latest of the top's flip-flops (639.6 to 692.2 ps). After its last global-route
-session the top's own sinks spread from 525.1 to 668.9 ps at SS, both ends SRAM clock pins (``u_eyemap3`` and
-``u_eyemap7``). Three trunk designs have missed the 600 ps limit, and a floorplan with the eye-map block at the centre
-gained nothing at the tree stage (run record *core_clk trunk trials*).
+and ``func_b`` (the same trees) the SRAM clock pins arrive from 501.7 to 554.9 ps, the top's 3,860 flip-flops from
+500.1 to 580.5 ps and the lanes' 2,144 registers from 522.6 to 560.4 ps. In ``shift`` the SRAM clock pins take
+``scan_clk`` from 513.7 to 566.9 ps, the top's flip-flops from 512.1 to 592.5 ps and the lanes' registers from 563.9
+to 596.9 ps, so the lanes set the insertion there with 3.1 ps to spare (run record *scan_clk balance*).
 
 The ``core_clk`` pin is at the north centre (x = 687.12 um) and feeds the AO22 test mux (``u_core_clock_mux/u_mux``)
 alone. The flow moves the mux under the pin, and the mux's output drives a spine of BUFx16f stages about 100 um apart,
@@ -173,11 +170,14 @@ the tree builder makes a local tree. Each SRAM's clock pin has its own buffer, f
 Delay chains ahead of the early taps bring every tap to the latest, the lanes counted with their own ``core_clk``
 latency and the SRAMs 30 ps ahead of the registers. The chains are set at the tree stage on placement estimates and
 set again on the global routes, where the register and lane taps alone set the target and ``scan_clk``'s lane taps
-are balanced again against the registers behind the mux. The spine nets keep twice the default spacing at the default width. In ``shift`` the
-mux passes ``scan_clk`` to the same trees, and ``scan_clk`` reaches the lanes' pins on a binary tree of its own along
-the strip.
+are balanced again against the registers behind the mux. The spine nets keep twice the default spacing at the
+default width. In ``shift`` the mux passes ``scan_clk``, which reaches its B1 straight from the port, to the same
+trees, and ``scan_clk`` reaches the lanes' pins on a binary tree of its own along the strip. Each lane is counted
+there with its own latency from ``scan_clk`` to its core side, which is 33 ps longer than from ``core_clk`` because
+the lane's ``scan_clk`` net also runs to the switch at its south edge. The ECO stage sets the lanes' ``scan_clk``
+chains once more on the extracted wires, centred on the top's flip-flops.
 
-Runs 33 and 36 were built with every one of these steps, and sign-off's routing and LVS checks find their layouts
+Runs 33, 36 and 40 were built with every one of these steps, and sign-off's routing and LVS checks find their layouts
 clean. Run 28, whose figures are kept above where the later records give none, was built before three of them. Its mux stood where
 placement left it, at x = 750.6 um, 63.5 um east of the pin, and its spine had seven stages west of the mux and six
 east of it, feeding 30 register taps. Its delay chains were set on placement estimates alone, and its spine nets were

@@ -243,7 +243,10 @@ the port. At the top, the ``core_clk`` trunk is a spine of BUFx16f stages about 
 the lanes, routed at the default width with twice the default spacing. Each lane pin and each group of the top's
 registers taps the nearest stage, and the trunk is balanced to the lanes' ``core_clk`` pin latency, which is measured
 after the lane's clock tree. The delay chains ahead of the taps are set on placement estimates at the tree stage and
-set again on the global routes. In ``shift`` the AO22 passes ``scan_clk`` to the same tree.
+set again on the global routes. In ``shift`` the AO22 passes ``scan_clk`` to the same tree, which takes it at B1
+straight from its port. ``scan_clk`` reaches the lanes' pins on a binary tree of BUFx12 stages along the strip, and
+its lane taps carry delay chains set against the top's registers at the tree stage, on the global routes and on the
+extracted wires of the ECO stage, each lane counted with its own latency from ``scan_clk`` to its core side.
 
 ====================================== ======== =========================================== ==================
 item                                   limit    arithmetic                                  estimate

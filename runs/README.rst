@@ -13,7 +13,7 @@ router's violation count at its last pass read. Run 28's and run 33's figures ar
 extracted wires in func_a (hold at FF), with the router's count after the ECO stage, run 32 was stopped in its
 second global-route session, run 34's are its global route's with the router's count after its route stage, run 35's are its final stage's on
 extracted wires in func_a (hold at FF) with the router's count after its ECO stage, and run 30's DRC count is the router's after its
-route stage. Run 19's DRC count is the router's, which sign-off's routing check repeats. Run 37 stopped at the tree stage, and run 38's figures are its global-route stage's, as run 18's are, and run 39's are its sign-off run's. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
+route stage. Run 19's DRC count is the router's, which sign-off's routing check repeats. Run 37 stopped at the tree stage, and run 38's figures are its global-route stage's, as run 18's are, and run 39's and run 40's are their sign-off runs'. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
 estimates.
 
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
@@ -58,6 +58,7 @@ run level what                           stage reached    WNS       TNS         
 37  top   trial: eye-map block at centre clock tree       not read  not read    not read  not run  not run 148,176 um2 die
 38  top   trial: balance without SRAMs   global route     met       0           +20.2 ps  0        not run 113,132 um2 design
 39  top   make signoff, clean checkout   routed, ECO, GDS +52.3 ps  0           +14.2 ps  0        0       4,592.5 um2 cells
+40  top   scan_clk balance, make signoff routed, ECO, GDS +52.3 ps  0           +6.2 ps   0        0       4,573.0 um2 cells
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
 
 Release 1.0 is commit 61f260b: run 35's lane and run 36's top, whose ``signoff run --release`` passed at both levels
@@ -102,6 +103,8 @@ Records:
 * ``top_shift_outputs.rst`` (run 34): the clean rebuild, and shift hold at the outputs of the top's own registers.
 * ``top_eco_pin_access.rst`` (run 35): the ECO route's scan pins without an access point, and the route from the
   guides that stopped at 492 faults.
+* ``scan_clock_balance.rst`` (run 40): scan_clk straight into the top's test mux, the lanes' scan_clk latency counted,
+  and the lanes' taps balanced again in the ECO stage; the core_clk tree passes in every mode.
 * ``top_eco_route_sessions.rst`` (run 36): the ECO route in sessions of its own, routed with no fault in its second
   attempt, and the top's first passing sign-off run.
 * ``top_grid_stacks.rst`` (runs 31 to 33): the decoder held at the centre too, the spine at the default width, the

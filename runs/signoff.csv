@@ -20,16 +20,16 @@ rxeq_top,bench_latency_cycles,8
 rxeq_top,bench_mode_a_gbps,64
 rxeq_top,bench_mode_b_gbps,16
 rxeq_top,bench_symbols_per_cycle,32
-rxeq_top,cell_area_um2,4592.48
+rxeq_top,cell_area_um2,4573.05
 rxeq_top,core_area_um2,145014
 rxeq_top,die_area_um2,148301
 rxeq_top,excepted_endpoints,329
 rxeq_top,exceptions,33
-rxeq_top,hold_slack_ns,0.014232
+rxeq_top,hold_slack_ns,0.006167
 rxeq_top,max_delays_ns,7.05
 rxeq_top,period_ns,2
-rxeq_top,power_mw,196.119
+rxeq_top,power_mw,196.116
 rxeq_top,setup_slack_ns,0.052254
 rxeq_top,synth_cells,23126
 rxeq_top,timed_endpoints,34635
-rxeq_top,wire_length_um,619207
+rxeq_top,wire_length_um,618873

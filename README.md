@@ -15,7 +15,7 @@ horizontal bars are the M6 power straps between the bands left to the top's rout
 
 ## Targets and results
 
-Figures come from the build of commit 5ef7df6 and the runs that its records name, and from run 39 (commit 8200b61) where a row names it: the lane from run 24, which runs
+Figures come from the build of commit 5ef7df6 and the runs that its records name, from run 39 (commit 8200b61) and from run 40 (commit ba99614) where a row names them: the lane from run 24, which runs
 27 and 35 rebuilt with the same figures and passing sign-off runs, and the top from run 36, built on run 35's lane,
 with its whole sign-off run (runs/signoff.csv) and the flat checks of runs/top_eco_route_sessions.rst. The top's
 figures rest on the lane's Liberty views and the SRAM's typical-only Liberty, and are estimates where they depend on
@@ -29,21 +29,21 @@ either.
 | lane setup and hold slack | at least 0 | setup +44.1 ps (func_a, SS), hold +9.2 ps, worst over every mode and corner | runs/signoff.csv |
 | rx insertion, lane pin through the switch | at most 350 ps | 266.0 ps (func_a), 265.8 ps (func_b), 288.8 ps (shift), SS with derates (run 24) | lane_outline_fixed.rst |
 | rx skew, each mode | at most 80 ps | 14.3 ps in each mode (run 24) | lane_outline_fixed.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 36, and run 39 from a clean checkout); with --release, 30 checks (release 1.0) | top_eco_route_sessions.rst, runs/signoff.csv |
-| top setup and hold slack | at least 0 | setup +52.3 ps, hold +6.5 ps, worst over every mode and corner (run 36) | runs/signoff.csv |
-| flat timing, top with eight lanes | at least 0 | run 36: every mode passes at SS and FF (setup at least +40.4 ps, hold at least +7.5 ps) | top_eco_route_sessions.rst |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | run 39 at SS with derates: 585.6 ps and 83.1 ps (func_a and func_b), 664.6 ps and 121.8 ps (shift, misses); run 36: 657.2 and 72.1 ps, 773.4 and 148.7 ps | make_signoff_clean.rst, top_clock_trunk.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 36, run 39 from a clean checkout, and run 40); with --release, 30 checks (release 1.0) | top_eco_route_sessions.rst, scan_clock_balance.rst, runs/signoff.csv |
+| top setup and hold slack | at least 0 | setup +52.3 ps, hold +6.2 ps, worst over every mode and corner (run 40); run 36: +52.3 ps and +6.5 ps | runs/signoff.csv |
+| flat timing, top with eight lanes | at least 0 | run 40: every mode passes at SS, and func_a and func_b at FF (setup at least +40.9 ps, hold at least +7.8 ps); shift at FF misses hold by 0.1 ps on one path; run 36: every mode passes at SS and FF | scan_clock_balance.rst, top_eco_route_sessions.rst |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | run 40 at SS with derates: 580.5 ps and 80.4 ps (func_a and func_b), 596.9 ps and 84.8 ps (shift); run 39: 585.6 and 83.1 ps, 664.6 and 121.8 ps (shift, missed) | scan_clock_balance.rst, make_signoff_clean.rst |
 | lane size | about 28,000 cells | 49,216 cells at synthesis (FFE_TAPS = 2), 52,598 routed (runs 24 and 27) | lane_ffe_taps.rst, runs/signoff.csv |
-| top size | about 16,000 cells | 23,126 at synthesis, 39,539 routed (4,747.0 um2) (run 36) | runs/signoff.csv, top_eco_route_sessions.rst |
+| top size | about 16,000 cells | 23,126 at synthesis, 37,220 routed (4,573.0 um2) (run 40); run 36: 39,539 routed | runs/signoff.csv, scan_clock_balance.rst |
 | lane outline | 1.6:1, long edge south, 54% start | 139.27 x 87.21 um (12,145 um2), 53.9% start (run 24) | lane_outline_fixed.rst |
 | top die, channels | channels at most 10 um | 1,419.28 x 104.49 um (148,301 um2), 8.04 um channels | doc/physical.rst |
 | SLVT share | at most 28% of cells | 0% at both levels (LVT only) | check-slvt |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.235% (VDD) and 0.217% (VSS) (run 24); top 1.84% (VDD) and 1.67% (VSS) with the lanes' power counted, 196.3 mW in all (run 36) | runs/signoff.csv, top_eco_route_sessions.rst |
-| rate switch, narrowest pulse | at least 450 ps | 487 ps (SS) and 494 ps (FF) at the switch's output in the lane bench on run 27's routed netlist with its SDF; inside the top of release 1.0, with each lane's delays from the flat design, 487 ps (SS) and 494 ps (FF) in u_lane0 and u_lane7, and every lane's switch bench passes | checks_rate_switch.rst, checks_rate_switch_top.rst |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.235% (VDD) and 0.217% (VSS) (run 24); top 1.84% (VDD) and 1.67% (VSS) with the lanes' power counted, 196.1 mW in all (run 40, as run 36) | runs/signoff.csv, top_eco_route_sessions.rst |
+| rate switch, narrowest pulse | at least 450 ps | 487 ps (SS) and 494 ps (FF) at the switch's output in the lane bench on run 27's routed netlist with its SDF; inside the top of release 1.0, with each lane's delays from the flat design, 487 ps (SS) and 494 ps (FF) in u_lane0 and u_lane7, and every lane's switch bench passes, again on run 40 | checks_rate_switch.rst, checks_rate_switch_top.rst |
 | rate switch, decisions match again | within 2,000 cycles | from word 0 of the new mode, 19 edges after rate_sel changes, on run 27's routed netlist with its SS and FF delays (A to B to A at two phases and a switch in a margin dwell), and the same in u_lane0 and u_lane7 inside the top of release 1.0 | checks_rate_switch.rst, checks_rate_switch_top.rst |
 | coverage, lines and branches | at least 90% | lane 96.7% and 96.3%; top's own modules 100% | signoff coverage |
-| scan chains | lane six, top four, at most 1,000 each | lane 792 to 798 (run 24), each through one lockup latch from its rx to its core_clk flip-flops; the die's 52 chains shift through in 1,093 cycles (run 36) | lane_outline_fixed.rst, top_eco_route_sessions.rst |
-| DRC, LVS | no error beyond a stock block's | lane clean (run 24); top of run 36: DRC on 313 windows with no judged marker, LVS clean, the router's count 0 | top_eco_route_sessions.rst |
+| scan chains | lane six, top four, at most 1,000 each | lane 792 to 798 (run 24), each through one lockup latch from its rx to its core_clk flip-flops; the die's 52 chains shift through in 1,093 cycles (runs 36 and 40) | lane_outline_fixed.rst, top_eco_route_sessions.rst |
+| DRC, LVS | no error beyond a stock block's | lane clean (run 24); top of runs 36 and 40: sign-off's DRC and LVS pass, the router's count 0 | top_eco_route_sessions.rst, scan_clock_balance.rst |
 
 ## Status
 
@@ -65,29 +65,33 @@ Closed:
   now runs each attempt in a session of its own and routes again around a pin that the router finds without an
   access point (runs/top_eco_route_sessions.rst);
 * flat timing of the top with all eight lanes passes func_a, func_b and shift at SS and FF on run 36, as do the
-  scan shift of the die's 52 chains and the SLVT share.
+  scan shift of the die's 52 chains and the SLVT share;
+* the core_clk tree: on run 40 the flat insertion and skew meet 600 ps and 100 ps in every mode (580.5 ps and
+  80.4 ps in func_a and func_b, 596.9 ps and 84.8 ps in shift), now that scan_clk reaches the top's test mux straight
+  from its port and the lanes' scan_clk taps are balanced on their own latency, once more in the ECO stage
+  (runs/scan_clock_balance.rst);
 * the hand-off views (`make views`): GDS of both levels, the lane's LEF abstract and Liberty models at SS, TT and
   FF, netlists with and without supply pins, SPEF and each mode's SDC, built from run 35's lane and run 36's top.
 
 Open, listed in `signoff/pending` with its figure:
 
-* core_clk in shift: on run 39 the insertion from scan_clk is 664.6 ps and the skew 121.8 ps, against 600 ps and
-  100 ps. func_a and func_b meet both limits since the global-route balance no longer lets the SRAMs set its target
-  (585.6 ps and 83.1 ps, run 39, against 657.2 ps and 72.1 ps on run 36). Three trunk designs and a floorplan with
-  the eye-map block at the centre (run 37) had missed before (runs/top_clock_trunk.rst).
+* flat timing in shift at FF on run 40: one path, from `u_link4/cfg_in_data[7]` to the D pin of
+  `u_lane4/u_endpoint/head_address[7]`, misses hold by 0.1 ps. The ECO stage repairs hold against the lane's timing
+  model, which read that path with at least 20 ps to spare. Run 39's worst hold in shift at FF was +9.2 ps, and in
+  run 40 the top's registers take scan_clk about 30 ps earlier than there.
 
-`make signoff` from a clean checkout (run 39, commit 8200b61, after `make lane` and the top's stages through global
-routing from earlier commits with the same sources) gave SIGNOFF PASS at both levels and every own check but the
-core_clk tree in shift (runs/make_signoff_clean.rst). Its lane is byte for byte release 1.0's. Its top differs from
-release 1.0's in the clock balance, and no `--release` run or layout picture was made of it, so the release and the
-figures above stay on run 36 where the table does not name run 39.
+Run 40 (`make signoff` at commit ba99614, over run 39's build of the lane and of the top through placement, whose
+sources are the same) gave SIGNOFF PASS at both levels and every own check but flat timing, `signoff: 15 passed, 1
+failed` (runs/scan_clock_balance.rst). Run 39 (`make signoff` from a clean checkout, commit 8200b61) had passed flat
+timing and missed the core_clk tree in shift (runs/make_signoff_clean.rst). No `--release` run was made of either,
+so the release stays on run 36.
 
-![Routed top of run 36, signal metal](runs/top_layout.png)
+![Routed top of run 40, signal metal](runs/top_layout.png)
 
-The routed top of run 36 (1,419.28 x 104.49 um), drawn by `make top-layout-picture` from its GDS.
+The routed top of run 40 (1,419.28 x 104.49 um), M5 to M7, drawn by `make top-layout-picture` from its GDS.
 
-Both levels pass their sign-off runs, but the design is not signed off as a whole: the core_clk tree, one of the
-project's own checks, misses its insertion and skew limits.
+Both levels pass their sign-off runs, but the design is not signed off as a whole: on run 40 the flat timing check,
+one of the project's own checks, misses hold in shift at FF by 0.1 ps, and no single run has yet passed every own check.
 
 ## Release 1.0
 
