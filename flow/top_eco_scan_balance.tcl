@@ -1,7 +1,7 @@
 # scan_clk's lane taps, set once more in the shift session on the extracted wires. on run 40's global routes the
-# lanes' core side took scan_clk 37 ps later than core_clk and the top's registers 9 ps later, although the global-route
-# balance had read the lanes on time: its edited nets take placement estimates there. here the lanes are centred on
-# the top's flip-flops, each lane counted with its core side's latency from scan_clk.
+# lanes' core side took scan_clk 37 ps later than core_clk and the top's registers 9 ps later, where the global-route
+# balance had read the lanes on time. here the lanes are centred on the top's flip-flops, each lane counted with its
+# core side's latency from scan_clk.
 source flow/top_clock_procs.tcl
 set lane_scan_internal [lane_scan_latency [lindex $::env(MACRO_LIB_SS) 0]]
 

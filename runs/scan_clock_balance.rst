@@ -95,11 +95,33 @@ shift, lanes' registers             628.0 to 664.6 ps    568.4 to 603.2 ps    56
 
 Shift passes with 3.1 ps of insertion margin. The middle of the lanes' registers (580.4 ps) stands 28.6 ps above
 the centre that the ECO balance aimed at (551.8 ps), so the lanes, not the top's flip-flops, set the insertion, and
-the margin rests on that error staying as it is. The
-flat figures of the other own checks and the sign-off runs are in the table of runs and the README.
+the margin rests on that error staying as it is.
+
+``make signoff`` ended with ``signoff: 15 passed, 1 failed``. Both sign-off runs pass (the top's with setup +52.3 ps,
+hold +6.2 ps and 196.1 mW), and so does every own check but flat timing, which misses hold in shift at FF:
+
+.. code-block:: text
+
+   PASS signoff-rxeq_top (SIGNOFF PASS rxeq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record)
+   FAIL flat-timing shift FF: setup 290.0 ps, hold -0.1 ps, 1 failures
+
+   Startpoint: u_link4/cfg_in_data[7]$_SDFFE_PP0P_
+   Endpoint: u_lane4/u_endpoint/head_address[7]$_DFFE_PP_
+    267.3  267.3   clock network delay (propagated)
+           379.7   data arrival time
+    364.4  364.4   clock network delay (propagated)
+            -0.1   slack (VIOLATED)
+
+The path runs from a lane link's register to the D pin of a lane's scan flip-flop, which flat timing checks in shift
+as well. The ECO stage repairs hold to a 20 ps margin against the lane's timing model, and its figure for this path
+was not read. Run 39's worst hold in shift at FF was +9.2 ps, with the top's registers taking ``scan_clk`` about 30 ps
+later than in run 40. func_a and func_b pass at FF (hold +7.8 ps) and every mode at SS. The miss is listed in
+``signoff/pending``.
 
 Not run
 -------
 
-The build folder was not emptied for run 40: the lane and the top's stages through placement are run 39's. The
+The build folder was not emptied for run 40: the lane and the top's stages through placement are run 39's. A first
+``make signoff`` at commit 30d880a, without the ECO balance, was stopped in the ECO stage, and the ECO balance's first
+session stopped on EST-0104, so the top's ECO stage ran three times and only the last run is recorded. The
 difference between the global-route balance's estimate and the flat figure was not traced to its nets.
