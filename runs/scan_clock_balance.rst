@@ -113,8 +113,9 @@ hold +6.2 ps and 196.1 mW), and so does every own check but flat timing, which m
             -0.1   slack (VIOLATED)
 
 The path runs from a lane link's register to the D pin of a lane's scan flip-flop, which flat timing checks in shift
-as well. The ECO stage repairs hold to a 20 ps margin against the lane's timing model, and its figure for this path
-was not read. Run 39's worst hold in shift at FF was +9.2 ps, with the top's registers taking ``scan_clk`` about 30 ps
+as well. The top's own timing (OpenROAD, ``6_final.odb`` and its SPEF, the lane's FF model) reads the same path at
++8.2 ps, with the lane's pin taking ``scan_clk`` at 260.1 ps and the model's hold time of 38.8 ps, so the ECO stage's
+hold repair, whose margin is 20 ps, left it short of that margin, and flat timing reads 8.3 ps less than the model. Run 39's worst hold in shift at FF was +9.2 ps, with the top's registers taking ``scan_clk`` about 30 ps
 later than in run 40. func_a and func_b pass at FF (hold +7.8 ps) and every mode at SS. The miss is listed in
 ``signoff/pending``.
 

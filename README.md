@@ -76,8 +76,8 @@ Closed:
 Open, listed in `signoff/pending` with its figure:
 
 * flat timing in shift at FF on run 40: one path, from `u_link4/cfg_in_data[7]` to the D pin of
-  `u_lane4/u_endpoint/head_address[7]`, misses hold by 0.1 ps. The ECO stage repairs hold to a 20 ps margin against the lane's
-  timing model, and its figure for this path was not read. Run 39's worst hold in shift at FF was +9.2 ps, and in
+  `u_lane4/u_endpoint/head_address[7]`, misses hold by 0.1 ps. The top's own timing with the lane's FF model reads it at +8.2 ps,
+  below the ECO stage's 20 ps hold margin, and flat timing 8.3 ps lower. Run 39's worst hold in shift at FF was +9.2 ps, and in
   run 40 the top's registers take scan_clk about 30 ps earlier than there.
 
 Run 40 (`make signoff` at commit ba99614, over run 39's build of the lane and of the top through placement, whose
