@@ -102,7 +102,7 @@ checkout of that commit, over the same build, `signoff run --release` passed at 
     SIGNOFF PASS rxeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 and CI (`bash .ci/run` with an empty HOME, in a clean clone) ended with `ci: 7 passed, 0 failed`. The release is
-not signed off as a whole: the core_clk tree misses its limits (Status), and `make signoff` was not run again from a
+not signed off as a whole: its core_clk tree misses the insertion limit in every mode and the skew limit in shift (run 36: 657.2 ps and 72.1 ps, 773.4 ps and 148.7 ps in shift), and `make signoff` was not run again from a
 clean checkout for it. The rate-switch benches ran on the lane inside its top after the release, with the check
 added since (`make check-rate-switch-top`), and pass.
 
