@@ -769,3 +769,188 @@ task automatic run_workload();
   $display("FIGURE mode_b_gbps %.3f", gbps[1]);
   $display("FIGURE latency_cycles %0d", latency);
 endtask
+
+// ways to end a scan whose last report still waits
+localparam int END_ABORT = 0;
+localparam int END_RATE = 1;
+localparam int END_RESTART = 2;
+localparam int END_LAST = 3;
+
+function automatic string ending_name(input int ending);
+  case (ending)
+    END_ABORT: return "an abort";
+    END_RATE: return "a rate switch";
+    END_RESTART: return "a restart";
+    default: return "the last point";
+  endcase
+endfunction
+
+task automatic read_status_later(output int tag);
+  cfg_send(1'b0, ADDRESS_STATUS, 16'h0, EXPECT_READ, 16'h0, ~register_mask(ADDRESS_STATUS, ffe_taps), tag);
+endtask
+
+task automatic check_status_result(input int tag, input logic [15:0] value, input logic [15:0] mask,
+                                   input string label);
+  cfg_wait(tag);
+  if (result_kind[tag] == 2'd0 && (result_data[tag] & mask) != (value & mask))
+    fail($sformatf("STATUS %s reads %02h, expected %02h under mask %02h", label, result_data[tag], value, mask));
+endtask
+
+// the link is held off until the scan waits for its reports, then the bench stops following it
+task automatic hold_scan();
+  out_ready_percent = 0;
+  wait_core_edges(120);
+  if (!scan_waiting)
+    fail("bench: the scan did not wait for its reports with the link held off");
+  scan_busy = 1'b0;
+  scan_waiting = 1'b0;
+endtask
+
+task automatic wait_follow(input int limit, input string label);
+  int waited;
+  waited = 0;
+  while (follow_armed && waited < limit) begin
+    wait_rx_edges(1);
+    waited++;
+  end
+  if (follow_armed) begin
+    fail($sformatf("start command after %s was lost: codes still %0d/%0d %0d edges after the link was let go",
+                   label, afe_margin_phase, afe_margin_offset, limit));
+    follow_armed = 1'b0;
+  end
+endtask
+
+task automatic wait_point(input int point, input int limit, input string label);
+  int waited;
+  waited = 0;
+  while (scan_busy && scan_point < point && waited < limit) begin
+    wait_rx_edges(1);
+    waited++;
+  end
+  if (scan_point < point)
+    fail($sformatf("%s reached point %0d of %0d within %0d edges", label, scan_point, point, limit));
+endtask
+
+task automatic wait_scan_done(input int limit, input string label);
+  int waited;
+  waited = 0;
+  while (scan_busy && waited < limit) begin
+    wait_rx_edges(1);
+    waited++;
+  end
+  if (scan_busy)
+    fail($sformatf("%s did not reach its last point within %0d edges", label, limit));
+endtask
+
+task automatic wait_reports_within(input int limit, input string label, output bit clean);
+  int waited;
+  int errors_before;
+  errors_before = errors;
+  waited = 0;
+  while ((scan_busy || expected_reports.size() > 0) && waited < limit) begin
+    wait_rx_edges(1);
+    waited++;
+  end
+  if (scan_busy || expected_reports.size() > 0) begin
+    fail($sformatf("%s did not end within %0d edges: %0d dwell reports missing, codes at %0d/%0d", label, limit,
+                   expected_reports.size() + (scan_busy ? 1 : 0), afe_margin_phase, afe_margin_offset));
+    scan_busy = 1'b0;
+    cfg_write(ADDRESS_MARGIN_CONTROL, 16'h0002);
+    expected_reports.delete();
+  end
+  clean = errors == errors_before;
+endtask
+
+// A scan ends while the link is held off and its last report waits for the report register. A start command that
+// follows must begin the next scan once that report is taken. With read_first a STATUS read goes ahead of the start
+// and must show the scan ended, which also delays the start until the link is let go.
+task automatic scan_end_then_start(input int ending, input bit read_first);
+  logic [15:0] ended;
+  string       label;
+  bit          clean;
+  int          status_tag;
+  int          tag;
+
+  label = ending_name(ending);
+  if (ending == END_LAST)
+    scan_prepare(10, 10, 0, 6, 6, 3, 1'b0);
+  else
+    scan_prepare(10, 63, 0, 31, 6, 3, 1'b0);
+  follow_points = (scan_points < 64) ? scan_points : 64;
+  for (int i = 0; i < follow_points; i++) begin
+    follow_phase[i] = scan_phase[i];
+    follow_offset[i] = scan_offset[i];
+  end
+  out_ready_percent = 0;
+  cfg_send(1'b1, ADDRESS_MARGIN_CONTROL, 16'h0001, EXPECT_WRITE, 16'h0, 16'h0, tag);
+
+  // end of the scan
+  ended = 16'h0040;
+  case (ending)
+    END_ABORT: begin
+      hold_scan();
+      cfg_send(1'b1, ADDRESS_MARGIN_CONTROL, 16'h0002, EXPECT_WRITE, 16'h0, 16'h0, tag);
+    end
+    END_RATE: begin
+      hold_scan();
+      switch_rate(250, make_segment(STREAM_JUNK, 0, NEVER, -1));
+      wait (!expect_fall);
+    end
+    END_RESTART: begin
+      hold_scan();
+      arm_sequence(make_segment(STREAM_JUNK, 0, NEVER, -1), rx_edge + 300, rx_edge_source[rx_edge & 255],
+                   rx_edge_source[rx_edge & 255]);
+      cfg_send(1'b1, ADDRESS_CONTROL, 16'h0008, EXPECT_WRITE, 16'h0, 16'h0, tag);
+      wait (!expect_fall);
+    end
+    default: begin
+      ended = 16'h0020;
+      wait_scan_done(200, "the scan of seven points");
+      wait_core_edges(100);
+    end
+  endcase
+
+  // the start behind the waiting reports
+  if (read_first)
+    read_status_later(status_tag);
+  wait_core_edges(20);
+  follow_gap = -1;
+  follow_armed = 1'b1;
+  cfg_send(1'b1, ADDRESS_MARGIN_CONTROL, 16'h0001, EXPECT_WRITE, 16'h0, 16'h0, tag);
+  wait_core_edges(100);
+  out_ready_percent = 100;
+  if (read_first)
+    check_status_result(status_tag, ended, 16'h0070, {"after ", label, " while the last report waited"});
+  wait_follow(1000, label);
+  if (!scan_busy) begin
+    cfg_idle();
+    wait_reports_within(600, {"the scan ended by ", label}, clean);
+    return;
+  end
+
+  // the new scan runs and reports
+  if (ending == END_LAST) begin
+    wait_reports_within(600, {"the scan started after ", label}, clean);
+    check_status(16'h0020, 16'h0070, {"after the scan started after ", label});
+  end else begin
+    wait_point(3, 600, {"the scan started after ", label});
+    check_status(16'h0010, 16'h0070, {"once the start after ", label, " was taken"});
+    hold_scan();
+    cfg_send(1'b1, ADDRESS_MARGIN_CONTROL, 16'h0002, EXPECT_WRITE, 16'h0, 16'h0, tag);
+    wait_core_edges(40);
+    out_ready_percent = 100;
+    cfg_idle();
+    wait_reports_within(600, "the aborted scan", clean);
+  end
+endtask
+
+task automatic run_margin_restart();
+  power_on(1'b0, make_segment(STREAM_JUNK, 0, NEVER, -1));
+  scan_end_then_start(END_ABORT, 1'b0);
+  scan_end_then_start(END_ABORT, 1'b1);
+  scan_end_then_start(END_LAST, 1'b0);
+  scan_end_then_start(END_LAST, 1'b1);
+  scan_end_then_start(END_RATE, 1'b1);
+  scan_end_then_start(END_RESTART, 1'b1);
+endtask
+

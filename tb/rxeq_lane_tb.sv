@@ -1419,11 +1419,10 @@ module rxeq_lane_tb;
   endtask
 
   // scans
-  task automatic margin_scan(input int phase_first, input int phase_last, input int offset_first, input int offset_last,
-                             input int settle, input int dwell, input bit count_errors);
+  task automatic scan_prepare(input int phase_first, input int phase_last, input int offset_first,
+                              input int offset_last, input int settle, input int dwell, input bit count_errors);
     int phase_end;
     int offset_end;
-    int tag;
 
     cfg_write(ADDRESS_MARGIN_PHASE_RANGE, 16'(phase_last << 8 | phase_first));
     cfg_write(ADDRESS_MARGIN_OFFSET_RANGE, 16'(offset_last << 8 | offset_first));
@@ -1448,6 +1447,12 @@ module rxeq_lane_tb;
     codes_reset_from = NEVER;
     scan_command_edge = NEVER;
     scan_busy = 1'b1;
+  endtask
+
+  task automatic margin_scan(input int phase_first, input int phase_last, input int offset_first, input int offset_last,
+                             input int settle, input int dwell, input bit count_errors);
+    int tag;
+    scan_prepare(phase_first, phase_last, offset_first, offset_last, settle, dwell, count_errors);
     cfg_send(1'b1, ADDRESS_MARGIN_CONTROL, 16'h0001, EXPECT_WRITE, 16'h0, 16'h0, tag);
     cfg_wait(tag);
   endtask
@@ -1567,6 +1572,7 @@ module rxeq_lane_tb;
     else if (test_name == "regs") run_regs();
     else if (test_name == "rate_switch") run_rate_switch();
     else if (test_name == "workload") run_workload();
+    else if (test_name == "margin_restart") run_margin_restart();
     else fatal($sformatf("unknown test %s", test_name));
     finish_run();
   end
