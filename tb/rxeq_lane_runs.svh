@@ -954,3 +954,32 @@ task automatic run_margin_restart();
   scan_end_then_start(END_RESTART, 1'b1);
 endtask
 
+// settle and dwell written during a scan below the cycles already counted apply from the next point
+task automatic run_margin_settings();
+  bit clean;
+
+  power_on(1'b0, make_segment(STREAM_JUNK, 0, NEVER, -1));
+
+  // dwell lowered in the first point's dwell
+  margin_scan(10, 10, 3, 5, 20, 300, 1'b0);
+  wait_point(0, 100, "the scan with dwell 300");
+  wait (rx_edge >= scan_start + 100);
+  next_dwell = 25;
+  cfg_write(ADDRESS_MARGIN_DWELL, 16'd25);
+  wait_reports_within(2000, "the scan with MARGIN_DWELL lowered from 300 to 25 in its first dwell", clean);
+  if (clean)
+    check_status(16'h0020, 16'h0070, "after the scan with the dwell lowered");
+  cfg_expect(ADDRESS_MARGIN_DWELL, 16'd25);
+
+  // settle lowered in the first point's settle time
+  margin_scan(11, 11, 3, 5, 200, 10, 1'b0);
+  wait_point(0, 100, "the scan with settle 200");
+  wait (rx_edge >= scan_start + 100);
+  next_settle = 3;
+  cfg_write(ADDRESS_MARGIN_SETTLE, 16'd3);
+  wait_reports_within(2000, "the scan with MARGIN_SETTLE lowered from 200 to 3 in its first settle time", clean);
+  if (clean)
+    check_status(16'h0020, 16'h0070, "after the scan with the settle time lowered");
+  cfg_expect(ADDRESS_MARGIN_SETTLE, 16'd3);
+endtask
+

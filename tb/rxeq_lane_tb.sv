@@ -787,6 +787,8 @@ module rxeq_lane_tb;
   logic [4:0]  scan_offset [0:2047];
   int          scan_settle = 12;
   int          scan_dwell = 1024;
+  int          next_settle = 12;
+  int          next_dwell = 1024;
   int          scan_start = 0;
   bit          scan_waiting = 1'b0;
   int          scan_errors = 0;
@@ -863,6 +865,8 @@ module rxeq_lane_tb;
                    (e == scan_start + scan_settle + scan_dwell + 1 || scan_waiting)) begin
         scan_waiting = 1'b0;
         scan_point++;
+        scan_settle = next_settle;
+        scan_dwell = next_dwell;
         if (codes != {scan_phase[scan_point], scan_offset[scan_point]})
           fail($sformatf("scan point %0d is %0d/%0d, expected %0d/%0d", scan_point, codes[10:5], codes[4:0],
                          scan_phase[scan_point], scan_offset[scan_point]));
@@ -881,6 +885,8 @@ module rxeq_lane_tb;
                          scan_offset[0]));
         scan_busy = 1'b1;
         scan_point = 0;
+        scan_settle = next_settle;
+        scan_dwell = next_dwell;
         scan_start = e;
         scan_errors = 0;
         scan_waiting = 1'b0;
@@ -1441,6 +1447,8 @@ module rxeq_lane_tb;
       end
     scan_settle = settle;
     scan_dwell = (dwell == 0) ? 1 : dwell;
+    next_settle = scan_settle;
+    next_dwell = scan_dwell;
     scan_point = -1;
     scan_waiting = 1'b0;
     scan_count_errors = count_errors;
@@ -1573,6 +1581,7 @@ module rxeq_lane_tb;
     else if (test_name == "rate_switch") run_rate_switch();
     else if (test_name == "workload") run_workload();
     else if (test_name == "margin_restart") run_margin_restart();
+    else if (test_name == "margin_settings") run_margin_settings();
     else fatal($sformatf("unknown test %s", test_name));
     finish_run();
   end
