@@ -983,3 +983,74 @@ task automatic run_margin_settings();
   cfg_expect(ADDRESS_MARGIN_SETTLE, 16'd3);
 endtask
 
+// Requests taken whole while the rx side is in reset are answered with errors even when the responses cannot leave
+// and some of them still wait as the reset ends. Requests taken after the release are executed.
+task automatic run_reset_requests();
+  logic [15:0] value;
+  logic [15:0] data;
+  bit          held;
+  bit          write;
+  int          first;
+  int          taken;
+  int          tag;
+  string       access;
+
+  power_on(1'b0, make_segment(STREAM_JUNK, 0, NEVER, -1));
+  for (int round = 0; round < 3; round++) begin
+    held = round < 2;
+
+    // pin low, and eight requests from E4 + 20 on
+    @(posedge rx_clk_out);
+    #(300);
+    rx_rst_n = 1'b0;
+    wait_rx_edges(24);
+    out_ready_percent = held ? 0 : 100;
+    first = next_tag;
+    for (int i = 0; i < 8; i++) begin
+      write = (i % 2) == round % 2;
+      data = 16'h1000 + 16'(round * 16 + i);
+      cfg_send(write, ADDRESS_STARTUP_LEN, data, EXPECT_ANY, 16'h0, 16'h0, tag);
+    end
+    wait_rx_edges(40);
+    taken = next_tag - first - issue_queue.size();
+    @(posedge rx_clk_out);
+    #(300);
+    rx_rst_n = 1'b1;
+    $display("round %0d: %0d of 8 requests taken during the rx reset with the responses %s", round, taken,
+             held ? "held" : "free");
+    if (held && taken == 8)
+      fail("bench: no request waited when the rx reset ended");
+    wait_core_edges(60);
+    out_ready_percent = 100;
+    cfg_idle();
+
+    // errors for the requests taken during the reset, the others executed in order
+    value = register_reset(ADDRESS_STARTUP_LEN, ffe_taps);
+    for (int i = 0; i < 8; i++) begin
+      tag = first + i;
+      write = (i % 2) == round % 2;
+      data = 16'h1000 + 16'(round * 16 + i);
+      access = write ? "write" : "read";
+      if (i < taken) begin
+        if (result_kind[tag] != 2'd2)
+          fail($sformatf("request %0d (%s of STARTUP_LEN) taken during the rx reset: kind %0d data %04h, not an error",
+                         i, access, result_kind[tag], result_data[tag]));
+      end else if (write) begin
+        if (result_kind[tag] != 2'd1)
+          fail($sformatf("request %0d (write of STARTUP_LEN) taken after the rx reset got kind %0d", i,
+                         result_kind[tag]));
+        else
+          value = data;
+      end else if (result_kind[tag] != 2'd0 || result_data[tag] != value) begin
+        fail($sformatf("request %0d (read of STARTUP_LEN) taken after the rx reset: kind %0d data %04h, expected %04h",
+                       i, result_kind[tag], result_data[tag], value));
+      end
+    end
+    wait_link_ready();
+    cfg_read(ADDRESS_STARTUP_LEN, data);
+    if (data != value)
+      fail($sformatf("STARTUP_LEN reads %04h after round %0d of requests during an rx reset, expected %04h", data,
+                     round, value));
+  end
+endtask
+
