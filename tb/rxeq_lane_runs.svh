@@ -1054,3 +1054,39 @@ task automatic run_reset_requests();
   end
 endtask
 
+task automatic check_reset_code(input string label);
+  int fall;
+  wait (!rx_rst_n);
+  fall = rx_edge;
+  while (rx_edge < fall + 7) begin
+    @(posedge rx_clk_out);
+    #(RX_SAMPLE_PS);
+    if (rx_edge == fall + 3 && !dec_valid)
+      fail($sformatf("dec_valid is low at E3 of the %s", label));
+    if (rx_edge >= fall + 4 && afe_interp_code != 7'd0)
+      fail($sformatf("afe_interp_code is %0d at E%0d of the %s, expected 0", afe_interp_code, rx_edge - fall, label));
+  end
+endtask
+
+// the interpolator code takes its reset value at E4, not the preset written before the reset
+task automatic run_reset_codes();
+  int pulses [0:1] = '{20_000, 150};
+  string label;
+
+  power_on(1'b0, make_segment(STREAM_JUNK, 0, NEVER, -1));
+  for (int i = 0; i < 2; i++) begin
+    label = (i == 0) ? "rx reset of 20 cycles" : "rx reset pulse of 150 ps";
+    cfg_write(8'h30, 16'd63);
+    cfg_write(8'h31, 16'd15);
+    cfg_write(ADDRESS_TR_PHASE, 16'd40);
+    cfg_write(8'h15, 16'd69);
+    cfg_expect(8'h15, 16'd69);
+    wait_rx_edges(40);
+    fork
+      rx_reset_pulse(pulses[i]);
+      check_reset_code(label);
+    join
+    wait_link_ready();
+    cfg_expect(8'h15, 16'd0);
+  end
+endtask

@@ -1583,6 +1583,7 @@ module rxeq_lane_tb;
     else if (test_name == "margin_restart") run_margin_restart();
     else if (test_name == "margin_settings") run_margin_settings();
     else if (test_name == "reset_requests") run_reset_requests();
+    else if (test_name == "reset_codes") run_reset_codes();
     else fatal($sformatf("unknown test %s", test_name));
     finish_run();
   end
