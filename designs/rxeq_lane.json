@@ -80,7 +80,11 @@
       "+test=margin_reset",
       "+test=regs",
       "+test=rate_switch",
-      "+test=workload"
+      "+test=workload",
+      "+test=margin_restart",
+      "+test=margin_settings",
+      "+test=reset_requests",
+      "+test=reset_codes"
     ]
   },
   "spec": "doc/specification.rst",
