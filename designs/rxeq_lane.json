@@ -81,10 +81,7 @@
       "+test=regs",
       "+test=rate_switch",
       "+test=workload",
-      "+test=margin_restart",
-      "+test=margin_settings",
-      "+test=reset_requests",
-      "+test=reset_codes"
+      "+test=margin_commands"
     ]
   },
   "spec": "doc/specification.rst",

@@ -649,6 +649,10 @@ task automatic run_regs();
 
   cfg_write(ADDRESS_MARGIN_CONTROL, 16'h0002);
   cfg_expect(ADDRESS_MARGIN_CONTROL, 16'h0000);
+
+  // requests and the interpolator code around rx resets
+  reset_requests_cases();
+  reset_codes_cases();
 endtask
 
 task automatic run_rate_switch();
@@ -944,8 +948,7 @@ task automatic scan_end_then_start(input int ending, input bit read_first);
   end
 endtask
 
-task automatic run_margin_restart();
-  power_on(1'b0, make_segment(STREAM_JUNK, 0, NEVER, -1));
+task automatic margin_restart_cases();
   scan_end_then_start(END_ABORT, 1'b0);
   scan_end_then_start(END_ABORT, 1'b1);
   scan_end_then_start(END_LAST, 1'b0);
@@ -955,10 +958,8 @@ task automatic run_margin_restart();
 endtask
 
 // settle and dwell written during a scan below the cycles already counted apply from the next point
-task automatic run_margin_settings();
+task automatic margin_settings_cases();
   bit clean;
-
-  power_on(1'b0, make_segment(STREAM_JUNK, 0, NEVER, -1));
 
   // dwell lowered in the first point's dwell
   margin_scan(10, 10, 3, 5, 20, 300, 1'b0);
@@ -985,7 +986,7 @@ endtask
 
 // Requests taken whole while the rx side is in reset are answered with errors even when the responses cannot leave
 // and some of them still wait as the reset ends. Requests taken after the release are executed.
-task automatic run_reset_requests();
+task automatic reset_requests_cases();
   logic [15:0] value;
   logic [15:0] data;
   bit          held;
@@ -995,7 +996,6 @@ task automatic run_reset_requests();
   int          tag;
   string       access;
 
-  power_on(1'b0, make_segment(STREAM_JUNK, 0, NEVER, -1));
   for (int round = 0; round < 3; round++) begin
     held = round < 2;
 
@@ -1069,11 +1069,10 @@ task automatic check_reset_code(input string label);
 endtask
 
 // the interpolator code takes its reset value at E4, not the preset written before the reset
-task automatic run_reset_codes();
+task automatic reset_codes_cases();
   int pulses [0:1] = '{20_000, 150};
   string label;
 
-  power_on(1'b0, make_segment(STREAM_JUNK, 0, NEVER, -1));
   for (int i = 0; i < 2; i++) begin
     label = (i == 0) ? "rx reset of 20 cycles" : "rx reset pulse of 150 ps";
     cfg_write(8'h30, 16'd63);
@@ -1089,4 +1088,11 @@ task automatic run_reset_codes();
     wait_link_ready();
     cfg_expect(8'h15, 16'd0);
   end
+endtask
+
+// start commands and settings that meet the end of a scan or a point
+task automatic run_margin_commands();
+  power_on(1'b0, make_segment(STREAM_JUNK, 0, NEVER, -1));
+  margin_restart_cases();
+  margin_settings_cases();
 endtask

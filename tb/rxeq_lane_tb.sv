@@ -1580,10 +1580,7 @@ module rxeq_lane_tb;
     else if (test_name == "regs") run_regs();
     else if (test_name == "rate_switch") run_rate_switch();
     else if (test_name == "workload") run_workload();
-    else if (test_name == "margin_restart") run_margin_restart();
-    else if (test_name == "margin_settings") run_margin_settings();
-    else if (test_name == "reset_requests") run_reset_requests();
-    else if (test_name == "reset_codes") run_reset_codes();
+    else if (test_name == "margin_commands") run_margin_commands();
     else fatal($sformatf("unknown test %s", test_name));
     finish_run();
   end
