@@ -59,20 +59,23 @@ module rxeq_margining (
   logic        measure_last;
   logic        count_count;
   logic        count_last;
+  logic        point_change;
 
-  // a report that waits for the report register keeps the scan running, so that a new scan cannot
-  // finish a dwell while the register and the error counter are both taken. a start command that meets the end of a
-  // scan comes before the last count is known, so the new scan's first codes also wait for a free register.
+  // a start command is taken while the ended scan's last report still waits in the error counter. the new scan's
+  // first codes wait for a free report register, so that no dwell can finish while the register and the counter
+  // are both taken.
   assign active = scan_state != SCAN_IDLE;
-  assign running = active || pending;
-  assign done = done_flag && !running;
-  assign aborted = aborted_flag && !running;
+  assign running = active;
+  assign done = done_flag && !active;
+  assign aborted = aborted_flag && !active;
 
   // the report register can take a report at this edge
   assign slot_open = !report_valid || report_ready;
 
   // dwell window from the edge count since the codes changed
   logic [15:0] dwell_length;
+  logic [7:0]  point_settle;
+  logic [15:0] point_dwell;
   logic        in_window;
   logic        window_first;
   logic        window_last;
@@ -81,13 +84,17 @@ module rxeq_margining (
 
   assign dwell_length = (dwell == 16'd0) ? 16'd1 : dwell;
 
-  // the end of the window is registered, so a write to the settle or dwell length takes one more cycle
+  // settle and dwell are taken when the codes change, so a write during a point applies from the next point
   always_ff @(posedge free_clk) begin
-    window_end <= {9'd0, settle} + {1'b0, dwell_length} - 17'd1;
+    if (point_change) begin
+      point_settle <= settle;
+      point_dwell <= dwell_length;
+      window_end <= {9'd0, settle} + {1'b0, dwell_length} - 17'd1;
+    end
   end
 
-  assign in_window = scan_state == SCAN_POINT && elapsed >= {9'd0, settle} && elapsed <= window_end;
-  assign window_first = elapsed == {9'd0, settle};
+  assign in_window = scan_state == SCAN_POINT && elapsed >= {9'd0, point_settle} && elapsed <= window_end;
+  assign window_first = elapsed == {9'd0, point_settle};
   assign window_last = elapsed == window_end;
 
   assign row_end = afe_margin_offset >= range_offset_last;
@@ -98,7 +105,6 @@ module rxeq_margining (
   logic last_now;
   logic invalid_abort;
   logic command_abort;
-  logic point_change;
 
   assign count_now = in_window && dec_valid;
   assign first_now = count_now && window_first;
@@ -114,7 +120,7 @@ module rxeq_margining (
 
   assign finish = last_now && final_point;
   assign abandon = invalid_abort || (command_abort && active && !finish);
-  assign start_accept = start && !pending && (!active || finish || invalid_abort || (abort_scan && !abort));
+  assign start_accept = start && (!active || finish || invalid_abort || (abort_scan && !abort));
 
   always_ff @(posedge free_clk) begin
     if (rst) begin
@@ -315,7 +321,7 @@ module rxeq_margining (
     if (last_now) begin
       dwell_phase <= afe_margin_phase;
       dwell_offset <= afe_margin_offset;
-      dwell_cycles <= dwell_length;
+      dwell_cycles <= point_dwell;
     end
   end
 
