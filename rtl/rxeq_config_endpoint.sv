@@ -56,6 +56,8 @@ module rxeq_config_endpoint (
   logic        held_valid;
   logic        held_valid_next;
   logic [24:0] held_request;
+  logic        held_refused;
+  logic        refuse_request;
   logic        queue_open;
   logic        accept_request;
 
@@ -156,8 +158,9 @@ module rxeq_config_endpoint (
   // request framing
   assign flit_in = cfg_in_valid && cfg_in_ready;
   assign queue_open = queue_count != 3'(QUEUE_DEPTH);
-  assign request_fifo_write_valid = held_valid && queue_open && !rx_down;
-  assign accept_request = held_valid && queue_open && (rx_down || request_fifo_write_ready);
+  assign refuse_request = held_refused || rx_down;
+  assign request_fifo_write_valid = held_valid && queue_open && !refuse_request;
+  assign accept_request = held_valid && queue_open && (refuse_request || request_fifo_write_ready);
   assign second_flit_next = second_flit ^ flit_in;
   assign held_valid_next = (held_valid && !accept_request) || (flit_in && second_flit);
 
@@ -188,6 +191,17 @@ module rxeq_config_endpoint (
   always_ff @(posedge core_clk) begin
     if (flit_in && second_flit)
       held_request <= {head_write, head_address, cfg_in_data};
+  end
+
+  // a request taken, or waiting for the queue, while the rx side is seen in reset is refused, also when it enters
+  // the queue after the release
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      held_refused <= 1'b0;
+    else if (flit_in && second_flit)
+      held_refused <= rx_down;
+    else if (held_valid)
+      held_refused <= held_refused || rx_down;
   end
 
   rxeq_async_fifo #(
@@ -230,14 +244,15 @@ module rxeq_config_endpoint (
   end
 
   // while the rx side is down every waiting request is owed an error response, and the count
-  // keeps that number once it is back, so that the error responses go out ahead of newer responses
+  // keeps that number once it is back, so that the error responses go out ahead of newer responses. a refused
+  // request that enters the queue after the release joins the count.
   always_ff @(posedge core_clk) begin
     if (core_rst)
       error_count <= 3'd0;
     else if (rx_down)
       error_count <= queue_count_next;
-    else if (load_error)
-      error_count <= error_count - 3'd1;
+    else
+      error_count <= error_count + 3'(accept_request && held_refused) - 3'(load_error);
   end
 
   // response and report flits
