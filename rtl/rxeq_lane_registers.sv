@@ -85,6 +85,13 @@ module rxeq_lane_registers #(
   input  logic [15:0] last_errors
 );
 
+  localparam logic [4:0] PRESET_C_PRE_RESET = 5'd0;
+  localparam logic [4:0] PRESET_C_POST_RESET = 5'd0;
+  localparam logic [6:0] PRESET_H1_RESET = 7'd0;
+  localparam logic [7:0] PRESET_LEVEL_RESET = 8'd32;
+  localparam logic [6:0] PRESET_DC_RESET = 7'd0;
+  localparam logic [6:0] PRESET_PHASE_RESET = 7'd0;
+
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
   localparam logic [7:0] ADDRESS_STATUS = 8'h02;
@@ -291,18 +298,18 @@ module rxeq_lane_registers #(
       step_level <= 8'd16;
       step_dc <= 8'd16;
       rca_target <= 10'd80;
-      preset_a_c_pre <= 5'd0;
-      preset_a_c_post <= 5'd0;
-      preset_a_h1 <= 7'd0;
-      preset_a_level <= 8'd32;
-      preset_a_dc <= 7'd0;
-      preset_a_phase <= 7'd0;
-      preset_b_c_pre <= 5'd0;
-      preset_b_c_post <= 5'd0;
-      preset_b_h1 <= 7'd0;
-      preset_b_level <= 8'd32;
-      preset_b_dc <= 7'd0;
-      preset_b_phase <= 7'd0;
+      preset_a_c_pre <= PRESET_C_PRE_RESET;
+      preset_a_c_post <= PRESET_C_POST_RESET;
+      preset_a_h1 <= PRESET_H1_RESET;
+      preset_a_level <= PRESET_LEVEL_RESET;
+      preset_a_dc <= PRESET_DC_RESET;
+      preset_a_phase <= PRESET_PHASE_RESET;
+      preset_b_c_pre <= PRESET_C_PRE_RESET;
+      preset_b_c_post <= PRESET_C_POST_RESET;
+      preset_b_h1 <= PRESET_H1_RESET;
+      preset_b_level <= PRESET_LEVEL_RESET;
+      preset_b_dc <= PRESET_DC_RESET;
+      preset_b_phase <= PRESET_PHASE_RESET;
       tr_kp <= 6'd8;
       tr_ki <= 4'd1;
       tr_post_target <= 7'd8;
@@ -370,12 +377,13 @@ module rxeq_lane_registers #(
   assign write_phase = execute_write && access_address == ADDRESS_TR_PHASE;
   assign write_data = access_data;
 
-  // presets of the mode that the sequencer loads
-  assign preset_c_pre = load_mode ? preset_b_c_pre : preset_a_c_pre;
-  assign preset_c_post = load_mode ? preset_b_c_post : preset_a_c_post;
-  assign preset_h1 = load_mode ? preset_b_h1 : preset_a_h1;
-  assign preset_level = load_mode ? preset_b_level : preset_a_level;
-  assign preset_dc = load_mode ? preset_b_dc : preset_a_dc;
-  assign preset_phase = load_mode ? preset_b_phase : preset_a_phase;
+  // presets of the mode that the sequencer loads. a reset edge loads the presets' reset values, because the
+  // preset registers still hold the written ones at that edge.
+  assign preset_c_pre = rst ? PRESET_C_PRE_RESET : load_mode ? preset_b_c_pre : preset_a_c_pre;
+  assign preset_c_post = rst ? PRESET_C_POST_RESET : load_mode ? preset_b_c_post : preset_a_c_post;
+  assign preset_h1 = rst ? PRESET_H1_RESET : load_mode ? preset_b_h1 : preset_a_h1;
+  assign preset_level = rst ? PRESET_LEVEL_RESET : load_mode ? preset_b_level : preset_a_level;
+  assign preset_dc = rst ? PRESET_DC_RESET : load_mode ? preset_b_dc : preset_a_dc;
+  assign preset_phase = rst ? PRESET_PHASE_RESET : load_mode ? preset_b_phase : preset_a_phase;
 
 endmodule
