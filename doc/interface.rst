@@ -46,8 +46,8 @@ its flit and valid until the transfer.
 Configuration link
 ------------------
 
-A request is two flits on ``cfg_in``. A response is two flits on ``cfg_out``, and a dwell report is three. The flits of one
-packet are consecutive on the link, and packets never interleave.
+A request is two flits on ``cfg_in``. A response is two flits on ``cfg_out``, and a dwell report is three. No flit of
+another packet comes between the flits of one packet, and valid may be low between the flits of a request.
 
 Request:
 
@@ -128,9 +128,10 @@ address name                  type  reset     content
 0x47    MARGIN_LAST_ERRORS    RO              errors of the last completed dwell, saturated
 ======= ===================== ===== ========= ==========================================================================
 
-A live value reads the integer part of its accumulator. A start command while a scan runs is ignored. In each dimension
-a range whose last point is before its first visits the first point only. ``RCA_TARGET`` is unsigned. A write to a
-read-only register is answered with write done and changes nothing.
+A live value reads the integer part of its accumulator. A start command while a scan runs is ignored, and an abort
+command while no scan runs changes nothing. In each dimension a range whose last point is before its first visits the
+first point only. ``RCA_TARGET`` is unsigned. A write to a read-only register is answered with write done and changes
+nothing.
 
 Where requests meet
 -------------------
@@ -138,12 +139,15 @@ Where requests meet
 ============================================== =============================================================================
 case                                           outcome
 ============================================== =============================================================================
-write to a live value and an adaptation update The write wins, and that update is lost. Later updates start from the written
-at one edge                                    value.
+write to a live value and an adaptation update The written value takes the write and loses its update. The other values
+at one edge                                    update, and the update counts toward start-up. Later updates start from the
+                                               written value.
 write to a live value during a rate switch     Completes on the new clock. Before the preset load it is overwritten.
 dwell report and a register response           Both are sent whole, in either order.
-request while the rx side is in reset          Answered with an error response by the core side, never executed.
-request accepted before an rx reset            Answered with an error response, in order, if not yet answered.
+request while the rx side is in reset          Answered with an error response by the core side, never executed
+                                               (edges in the specification, Resets).
+request accepted before an rx reset            Answered with an error response, in order, if its response has not begun.
+restart command during a sequence              Carried out by the first sequence whose edge F comes after the command.
 start command during a scan                    Ignored.
 rate switch during a scan                      The scan is aborted without a report for the unfinished dwell.
 eye-map report against a map read or clear     Served in arrival order at the engine. In the same cycle the report is first.

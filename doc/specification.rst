@@ -143,8 +143,9 @@ Word n's errors are registered at edge n+8, its gradients at edge n+9, and its u
 words update, and only when the state was start-up or tracking before each of the edges n+8, n+9 and n+10 and no preset load
 came between them. The adaptation clock can then be gated in the other states without leaving a stale update behind. The
 phase of word n (start-up or decision-directed) is the phase before edge n+8. The start-up phase counts applied updates,
-including those whose gradients are all zero and those lost to a write, and the phase changes to decision-directed at the
-edge that applies update number ``startup_len`` (a length of 0 counts as 1).
+including those whose gradients are all zero and those that meet a write, and the phase changes to decision-directed at
+the edge that applies update number ``startup_len`` (a length of 0 counts as 1). When the count has already reached a
+newly written length, the phase changes at the next applied update.
 
 Adaptation states:
 
@@ -157,10 +158,13 @@ tracking      decision-directed updates
 frozen        ``adapt_freeze`` is 1; values hold, and the adaptation clock is gated
 ============= ==============================================================================
 
+With ``adapt_enable`` 0 the state is idle, whatever ``adapt_freeze``. Setting ``adapt_enable`` again, or clearing
+``adapt_freeze``, without a restart resumes the phase and the start-up count where they stopped.
+
 After reset, after a rate switch and after a restart command the values are loaded from the presets of the current mode
 with zero fractional bits, and the state is start-up (or idle when ``adapt_enable`` is 0). A configuration write to a live
 value sets its accumulator to the written value with zero fractional bits. When a write and an update meet at one edge, the
-write wins and the update is lost.
+written value takes the write and loses its update, and the other values update.
 
 Timing recovery
 ---------------
@@ -188,20 +192,21 @@ a 16-bit phase:
 
 The filter updates at every edge while ``tr_enable`` is 1 and the rate sequencer does not hold it, with ``pd`` = 0 for a
 word that is not valid, so the integrator term keeps turning the phase. A write to ``TR_PHASE`` wins over an update at the
-same edge and leaves the integrator as it is. ``afe_interp_code`` is ``phase[15:9]``. A larger code moves the AFE's sampling instant later by 1/128 UI per step, and the
-code wraps from 127 to 0. The AFE applies a new code to the samples that it delivers from the following cycle. Timing
-recovery runs on the ungated rx clock when ``tr_enable`` is 1, and holds its state otherwise.
+same edge, and the integrator still takes its update at that edge. ``afe_interp_code`` is ``phase[15:9]``. A larger
+code moves the AFE's sampling instant later by 1/128 UI per step, and the code wraps from 127 to 0. The AFE applies a new
+code to the samples that it delivers from the following cycle. Timing recovery runs on the ungated rx clock when
+``tr_enable`` is 1, and holds its state otherwise.
 
 Margining
 ---------
 
 The margin sampler returns ``afe_margin`` bit k for symbol k, at the phase and voltage offset given by ``afe_margin_phase``
-and ``afe_margin_offset``. It travels with its word from R1 to R8. The bit expected for symbol k of a valid word at offset
-code v is
+and ``afe_margin_offset``. It travels with its word from R1 to R8. The bit expected for symbol k of a valid word is
 
 ``expected(k) = (level * L(d(k)) >= (v - 16) * margin_step)``
 
-and a mismatch is counted as an error. The mismatch vector of word n is registered at edge n+8.
+where v is the code on ``afe_margin_offset`` before the edge that registers the mismatch vector. A mismatch is counted as
+an error. The mismatch vector of word n is registered at edge n+8.
 
 A scan visits the points from (``phase_first``, ``offset_first``) to (``phase_last``, ``offset_last``), the offset in the
 inner loop. At edge S the codes of a point appear at the ports. The dwell counts the mismatch vectors registered at edges
@@ -209,6 +214,10 @@ S+settle+1 to S+settle+dwell (errors, and 32 bits per vector), and the next poin
 The codes of the first point appear at the second edge after the start command reaches the rx domain. With the reset settle
 time of 12 cycles, the first counted word was captured four cycles after the AFE applied the new codes, which covers the
 nine cycles from a code at the port to its first compared bit.
+
+The phase and offset ranges are taken when a scan starts. ``MARGIN_SETTLE`` and ``MARGIN_DWELL`` written during a scan
+apply from the next point, and ``MARGIN_STEP`` applies to the mismatch vectors registered from the second edge after the
+write.
 
 At the end of each dwell a dwell report (phase, offset, errors saturated to 16 bits, and the dwell length in cycles) joins the
 response stream. When the previous report has not yet been taken by the configuration endpoint at the end of a dwell, the
@@ -220,12 +229,15 @@ is gated when no scan runs.
 
 A scan ends early, without a report for the unfinished dwell, when an abort command arrives, when a word is not valid during
 the dwell, or when a rate switch starts. The status then shows the scan as aborted, so that software can tell a partial map.
+A dwell whose last vector is registered at or before the edge at which an abort command or edge F ends the scan is
+complete and is reported. The next point's codes still appear when they are due at that edge.
 
 Rate switch
 -----------
 
 ``rate_sel`` (0 for mode A, 1 for mode B) is asynchronous. It is synchronized by two flip-flops on the switched rx clock. When
-the synchronized value differs from the current mode, the sequencer acts on consecutive edges of the switched clock:
+the synchronized value differs from the current mode, the sequencer acts on consecutive edges of the switched clock.
+Edge F is the second edge after the second flip-flop takes the new value.
 
 ================ ===========================================================================================
 edge             action
@@ -242,14 +254,20 @@ edge F+8 is the sixth rising edge of the new clock. The word captured at edge F+
 valid word. From it on, the lane equals the reference model started in
 the new mode from the presets, exactly as after a reset. ``dec_valid`` rises with that word's decisions at edge F+15.
 
+During a sequence, ``STATUS`` bits 1:0 keep the adaptation state from before edge F until edge F+8. Bit 3 is set at
+the edge before F of a rate switch and cleared at edge F+8. A restart leaves bit 3 at 0.
+
 Configuration accesses wait while the clock is switched and complete on the new clock. None is lost. A write to a live value
 that completes before edge F+8 is overwritten by the preset. The configuration FIFOs are not reset by a rate switch.
 
 A restart command (``adapt_restart``) runs the same sequence without changing the clock, so that software can load new
-presets and start again from a known word. Its edge F is the one at which ``dec_valid`` falls.
+presets and start again from a known word. Its edge F is the one at which ``dec_valid`` falls. A restart command is
+carried out by the first sequence, a restart's or a rate switch's, whose edge F comes after the edge at which the command
+is written.
 
-A change of ``rate_sel`` back before edge F+8 does not shorten the sequence. The sequencer starts again from edge F once it
-has finished, when the synchronized value still differs from the mode.
+A change of ``rate_sel`` back before edge F+8 does not shorten the sequence. When the synchronized value still differs
+from the mode once the sequence has finished, the sequencer runs again, and its next edge F is edge F+10 of the one that
+has finished.
 
 Clocks
 ------
@@ -291,8 +309,8 @@ synchronizer stages, a release counter and a registered logic reset. The handsha
 logic reset, so it asserts one cycle before the logic reset and releases with it. With E1 the first rising edge after the
 pin rises, the second stage sets at E3, the counter runs from E4 to E7, and both resets are released at E8. The word
 captured at E9 is word 0, the first valid word, and E9 is the first edge at which a handshake register (``cfg_in_ready``,
-``mgmt_in_ready``) can be set. When the pin falls between edges E0 and E1, the handshake registers are cleared at E3 and
-the logic at E4.
+``mgmt_in_ready``) can be set. After a core reset ``cfg_in_ready`` is set at E9. When the pin falls between edges E0
+and E1, the handshake registers are cleared at E3 and the logic at E4.
 
 While the rx side is in reset, the clock select and the mode follow the synchronized ``rate_sel``. With ``rate_sel`` stable for
 16 cycles of ``rx_clk_b`` before ``rx_rst_n`` rises, the lane starts in that mode, with adaptation and timing recovery loaded
@@ -302,9 +320,12 @@ from that mode's presets.
 reset alone         effect
 =================== ================================================================================================
 rx_rst_n            The rx registers take their reset values. The configuration registers return to reset values.
-                    Both configuration FIFOs are emptied. The core side answers every request that it had accepted and
-                    not answered with an error response, in order, and answers each request that arrives while the rx
-                    side is in reset with an error response. The request never reaches the rx side.
+                    Both configuration FIFOs are emptied. The core side sees the logic reset two or three ``core_clk``
+                    edges after E4 of the pin's fall, and its release two or three ``core_clk`` edges after E9 of its
+                    rise. It answers with an error response, in order, every request whose response has not begun on
+                    ``cfg_out`` by the edge at which it sees the reset, and every request whose second flit it takes
+                    before the edge at which it sees the release. A request taken while the rx side is in reset never
+                    reaches it.
 core_rst_n          The core side and both FIFOs are emptied, and responses and dwell reports that the rx side produces
                     meanwhile are discarded. The rx side keeps its registers, adaptation and decisions.
 =================== ================================================================================================
