@@ -189,14 +189,16 @@ What the checks leave out
 -------------------------
 
 The decisions with adaptation running are checked only against the model's vectors, so a misreading of the specification
-that the model shares would pass. The CDC latency of the configuration link is not fixed by the specification, so the
-reset runs accept either an error or a normal response inside a window around each reset edge. The cases are generated
-for ``FFE_TAPS`` = 2, the built value. Acquisition of timing recovery from other starting phases was run in the model
-alone (runs/lane_ffe_taps.rst), not in a testbench. The lane's bench never drives an adaptation accumulator
-into its clamps (10 branches of ``rxeq_adaptation``), and never reaches the interpolator integrator's lower clamp,
-the register access state machine's default state, a restart that the sequencer takes outside a rate switch, or the
-reset synchronizers' test_mode bypass. These are the misses in the lane's coverage figure (``signoff run --only
-coverage``: 761 of 787 lines, 388 of 403 branches).
+that the model shares would pass. The reset runs do not check the ``core_clk`` edges at which the core side sees an rx
+reset and its release (Whanganui-RXEQ specification, Resets). They accept either an error or a normal response for a
+request that is outstanding when ``rx_rst_n`` falls or is taken in the 10 ns after the fall, and for one taken in the
+100 ns after the rise (at the top, from 20 ns before the rise). The lane's bench requires an error within the first six
+rx cycles after the rise of a reset of at least 10 ns. The cases are generated for ``FFE_TAPS`` = 2, the built value.
+Acquisition of timing recovery from other starting phases was run in the model alone (runs/lane_ffe_taps.rst), not in a
+testbench. The lane's bench never drives an adaptation accumulator into its clamps (10 branches of ``rxeq_adaptation``),
+and never reaches the interpolator integrator's lower clamp, the register access state machine's default state, a
+restart that the sequencer takes outside a rate switch, or the reset synchronizers' test_mode bypass. These are the
+misses in the lane's coverage figure (``signoff run --only coverage``: 761 of 787 lines, 388 of 403 branches).
 
 The rule for a request taken at E2 or E3 of a core reset rests on the request's FIFO pointer and the reset flag
 passing their two-stage synchronizers in the same cycle, as they do in zero-delay simulation. In silicon either may
