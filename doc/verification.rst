@@ -37,12 +37,19 @@ reset_rx        rx reset alone in mid-traffic and in mid-access: error responses
 reset_core      core reset alone in mid-traffic: decisions continue, the link recovers, an access in the first cycle
                 after, and a write whose second flit is taken at E2 or E3 of the reset is never executed
 margin_reset    rx reset in mid-scan with both clock gates closed: codes and status back to their reset values, no report
-regs            every register's reset value, write and read-back, unmapped address, a write meeting adaptation updates
+regs            every register's reset value, write and read-back, unmapped address, a write meeting adaptation updates,
+                requests taken during a held rx reset while their error responses cannot leave (each answered with an
+                error, none executed), and ``afe_interp_code`` at 0 from E4 of an rx reset after a preset phase was
+                written
 rate_switch     A to B to A under live clocks at several phases of ``rate_sel``: ``dec_valid`` low before the clock
                 changes, narrowest pulse on ``rx_clk_out``, decisions equal to the model from word 0 of each mode, and a
                 switch in mid-dwell that aborts the scan without a report
 workload        sustained traffic in mode A then mode B at full rate, the figures of throughput and latency, and the
                 activity for power
+margin_commands a start command after a scan has ended by an abort, a rate switch, a restart or its last point while
+                its last report waits: the new scan's first codes and reports, and ``STATUS`` done, aborted and
+                running; ``MARGIN_SETTLE`` and ``MARGIN_DWELL`` written during a point below the cycles counted, which
+                apply from the next point
 =============== =========================================================================================================
 
 Every run also holds the configuration link to a rate that the specification leaves open, the rate of the RTL at its
