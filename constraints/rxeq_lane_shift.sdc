@@ -59,7 +59,7 @@ set_max_delay -ignore_clock_latency 500 -from [get_clocks scan_clk] -to $switch_
 set_false_path -hold -from [get_clocks scan_clk] -to $switch_requests
 
 # rate_sel
-# rate_sel holds still through shift, and its only loads are the switch's synchronizers on the rx clocks. it keeps
-# the functional modes' bound and, like them, no hold check.
+# rate_sel holds still through shift, and its only load is u_rate_sync, the two-flop synchronizer on the switched
+# clock. it keeps the functional modes' bound and, like them, no hold check.
 set_max_delay -ignore_clock_latency 250 -from [get_ports rate_sel]
 set_false_path -hold -from [get_ports rate_sel]
