@@ -11,7 +11,12 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # shift mode
 # test_mode clears both enables of the clock switch and selects scan_clk in both clock muxes.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en at 1 puts every scan flip-flop on its scan input. the value goes on the flip-flops' SE pins, not on the
+# port, because the port also drives SE of the adaptation and margining clock gates, and OpenSTA passes no edge
+# through a gate whose SE is held at 1. the registers behind the gates would then have no clock and their scan hops
+# no check. the gates' SE stays free and is timed from the tester like the other inputs.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
 
 # OpenSTA's clock network ignores case values, so the functional clocks would still reach every register (and the
 # tree builder). cut their arcs through the switch and the core clock's test mux.
@@ -42,7 +47,7 @@ set_load 5 [get_ports {cfg_in_ready cfg_out_data[*] cfg_out_valid scan_out[*]}]
 # the lane takes 3500 ps. the reset pins are tester inputs in shift like the rest.
 source /opt/signoff/sdc.tcl
 set tester_inputs [get_ports {afe_sample[*] afe_margin[*] cfg_in_data[*] cfg_in_valid cfg_out_ready scan_in[*]
-  rx_rst_n core_rst_n}]
+  scan_en rx_rst_n core_rst_n}]
 set tester_outputs [get_ports {afe_interp_code[*] afe_margin_phase[*] afe_margin_offset[*] dec_data[*] dec_valid
   cfg_in_ready cfg_out_data[*] cfg_out_valid scan_out[*]}]
 set scan_outside [at_mean_arrival scan_clk]

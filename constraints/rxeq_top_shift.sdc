@@ -12,9 +12,16 @@ set_clock_uncertainty -setup 60 [get_clocks {lane*_rx_clk_b core_clk}]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# shift mode: scan_clk through every clock mux, scan flip-flops on their scan input
+# shift mode: scan_clk through every clock mux
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en at 1 puts the top's scan flip-flops on their scan input. the value goes on their SE pins and on the lanes'
+# scan_en pins, not on the port, because flat timing would carry a port value into each lane to SE of its clock
+# gates, and OpenSTA passes no edge through a gate whose SE is held at 1. the lane pins are held for the lane's
+# timing model, whose scan_en arcs are checks against the lane's own flip-flops and clock gates. flat timing leaves
+# that statement out and holds the lanes' flip-flops by their own constraints.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+set_case_analysis 1 [get_pins u_lane*/scan_en]
 
 # every lane runs on scan_clk in this mode, which its own constraints hold inside. the lane's timing model is written
 # with every clock, so cut the arcs of the functional clocks at its pins.
@@ -52,8 +59,8 @@ set_load 8 [get_ports {lane*_dec_data[*] lane*_dec_valid lane*_rx_clk_out}]
 
 # scan_clk: every port, from the tester
 source /opt/signoff/sdc.tcl
-set tester_inputs [get_ports {mgmt_in_data[*] mgmt_in_valid mgmt_out_ready core_rst_n scan_in[*] lane*_afe_sample[*]
-  lane*_afe_margin[*] lane*_rx_rst_n}]
+set tester_inputs [get_ports {mgmt_in_data[*] mgmt_in_valid mgmt_out_ready core_rst_n scan_in[*] scan_en
+  lane*_afe_sample[*] lane*_afe_margin[*] lane*_rx_rst_n}]
 set tester_outputs [get_ports {mgmt_in_ready mgmt_out_data[*] mgmt_out_valid scan_out[*] lane*_afe_interp_code[*]
   lane*_afe_margin_phase[*] lane*_afe_margin_offset[*] lane*_dec_data[*] lane*_dec_valid}]
 set scan_outside [at_mean_arrival scan_clk]

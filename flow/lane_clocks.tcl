@@ -31,8 +31,7 @@ proc tree_root {inst} {
   return port
 }
 
-# in shift the clock gates' SE is held at 1, and OpenSTA passes no edge through such a gate, so the registers behind
-# the gates have no arrival there and are counted apart
+# a register without a clock arrival is counted apart
 proc spread {name pins} {
   set arrivals {}
   foreach pin $pins {

@@ -5,8 +5,8 @@ source $platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
 # electrical repair
-# scan_en is held by case analysis in every mode, and repair_design skips a constant net, which would leave the scan
-# enables of every flip-flop on one buffer. it is freed for this step.
+# the functional constraints hold scan_en at its port, and repair_design skips a constant net, which would leave the
+# scan enables of every flip-flop on one buffer. it is freed for this step.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design

@@ -95,7 +95,8 @@ file delete $spef
 repair_design -slew_margin 10
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10
-set_case_analysis [expr {$::env(MODE) eq "shift"}] [get_ports {test_mode scan_en}]
+set_case_analysis [expr {$::env(MODE) eq "shift"}] [get_ports test_mode]
+if {$::env(MODE) ne "shift"} { set_case_analysis 0 [get_ports scan_en] }
 # sizing alone: a removed buffer or a cloned gate asks the incremental global route for a net whose pins it has no
 # segment to (GRT-0703 in run 30's first ECO stage)
 if {$::env(MODE) eq "func_a"} {

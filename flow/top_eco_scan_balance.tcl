@@ -29,10 +29,8 @@ proc scan_delay_buffers {tap} {
   }
 }
 
-# chain buffers wanted at each lane tap, against the middle of the top's flip-flops. scan_en is released while the
-# arrivals are read, since the clock gates pass no edge in the timer while it holds their SE at 1.
+# chain buffers wanted at each lane tap, against the middle of the top's flip-flops
 proc scan_balance_plan {} {
-  unset_case_analysis [get_ports scan_en]
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
     if {![regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
@@ -64,7 +62,6 @@ proc scan_balance_plan {} {
   }
   puts [format "scan balance: flip-flops from %.1f to %.1f ps, lanes centred on %.1f ps, %.1f ps a buffer" \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target $step]
-  set_case_analysis 1 [get_ports scan_en]
   return $plan
 }
 

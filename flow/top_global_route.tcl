@@ -63,12 +63,14 @@ if {[info exists ::env(CLOCK_BALANCE)]} {
 }
 repair_design -slew_margin $slew_margin
 
-# repair_design leaves nets that case analysis holds constant alone, and every mode holds test_mode and scan_en, so
-# their trees across the die are repaired with the case values lifted, as at placement. left alone, their leaves
-# read up to 471 ps of slew at the end of run 25's sessions.
+# repair_design leaves nets that case analysis holds constant alone, and the functional modes hold test_mode and
+# scan_en at their ports, shift test_mode alone, so their trees across the die are repaired with the case values
+# lifted, as at placement. left alone, their leaves read up to 471 ps of slew at the end of run 25's sessions. in
+# shift scan_en is held at its flip-flops' SE pins instead, which keep their value.
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $slew_margin
-set_case_analysis [expr {$::env(MODE) eq "shift"}] [get_ports {test_mode scan_en}]
+set_case_analysis [expr {$::env(MODE) eq "shift"}] [get_ports test_mode]
+if {$::env(MODE) ne "shift"} { set_case_analysis 0 [get_ports scan_en] }
 
 if {$::env(MODE) eq "func_a"} {
   repair_timing -setup -repair_tns 100

@@ -34,10 +34,6 @@ if {$flat} {
   }
 }
 
-# shift holds scan_en at 1, and OpenSTA then passes no edge through the clock gates, whose SE it drives. released,
-# the gates pass the clock as they do on silicon in shift.
-if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
-
 # 5% derates on cells and wires, whatever the constraints say
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

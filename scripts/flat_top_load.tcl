@@ -76,11 +76,13 @@ proc apply_statement {command where} {
 
 # the constraint files set global variables of their own (lanes, lane, pin), so this script's names differ from theirs
 
-# the top's constraints. those that cut arcs at the lanes' pins were written for the lane's timing model, and flat
-# they would name hierarchical cells, so they are left out. each lane's own constraints below hold its switch instead.
+# the top's constraints. those that cut arcs or hold values at the lanes' pins were written for the lane's timing
+# model, and flat they would name hierarchical cells and pins, so they are left out. each lane's own constraints below
+# hold its switch and its scan flip-flops instead. a value held on a lane's scan_en pin would reach its clock gates'
+# SE here, and OpenSTA passes no edge through such a gate.
 set left_out 0
 foreach command [statements constraints/rxeq_top_$mode.sdc] {
-  if {[regexp {^set_disable_timing} $command] && [regexp {get_cells u_lane} $command]} {
+  if {[regexp {^(set_disable_timing|set_case_analysis)} $command] && [regexp {get_(cells|pins) u_lane} $command]} {
     incr left_out
     continue
   }
