@@ -11,25 +11,8 @@ foreach line [split $sdc_log "\n"] {
 }
 
 # every endpoint constrained, one clock a register
-# OpenSTA counts three kinds of endpoint as unconstrained that are not: the forwarded clock's port, an endpoint that
-# only a set_max_delay bounds, and in shift a register fed only from registers behind a clock gate that scan_en holds
-# open, where OpenSTA passes no edge through the gate.
-proc gated_register {pin} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} { return 0 }
-    set master [[[$driver getInst] getMaster] getName]
-    if {[string match ICG* $master]} { return 1 }
-    if {![regexp {^(BUF|CKINV|INV)} $master]} { return 0 }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
-}
-
+# OpenSTA counts two kinds of endpoint as unconstrained that are not: the forwarded clock's port, and an endpoint
+# that only a set_max_delay bounds.
 tee -variable setup_log [list check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
   -generated_clocks]
 set listing ""
@@ -48,15 +31,20 @@ foreach line [split $setup_log "\n"] {
     foreach end [find_timing_paths -to $pin -path_delay max] {
       if {[$end is_path_delay]} { set bounded 1 }
     }
-    if {$bounded} continue
-    set gated 1
-    foreach start [get_fanin -to $pin -startpoints_only -flat] {
-      if {[get_property $start direction] ne "input" || [get_ports -quiet [get_full_name $start]] ne "" ||
-          ![gated_register $start]} {
-        set gated 0
-      }
-    }
-    if {$::env(MODE) ne "shift" || !$gated} { lappend failures "unconstrained endpoint: $name" }
+    if {!$bounded} { lappend failures "unconstrained endpoint: $name" }
+  }
+}
+
+# every register clocked, and in shift every scan flip-flop on its scan input
+# a case value that reaches a clock gate's SE leaves the registers behind the gate without a clock edge, and one on
+# the flip-flops' SE pins that matches nothing lets shift time the functional inputs. neither gives a warning.
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "-INF" || abs($arrival) > 1e9} { lappend failures "unclocked register: [get_full_name $pin]" }
+}
+if {$::env(MODE) eq "shift"} {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] ne "1"} { lappend failures "scan enable: [get_full_name $pin] is not held at 1" }
   }
 }
 
