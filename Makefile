@@ -40,7 +40,7 @@ LANE_RTL ?= $(shell jq -r '.files[]' designs/rxeq_lane.json)
 TOP_RTL ?= $(shell jq -r '.files[]' designs/rxeq_top.json)
 
 .PHONY: lane lane-synth lane-floorplan lane-scan-replace lane-pdn lane-global-place lane-scan-stitch lane-place \
-	lane-cts lane-repair lane-global-route lane-route lane-final lane-clocks lane-timing lane-ci \
+	lane-cts lane-repair lane-global-route lane-route lane-final lane-clocks lane-gated-hops lane-timing lane-ci \
 	lane-check-floorplan lane-picture lane-layout-picture lane-abstract
 
 lane: $(LANE)/6_final.gds
@@ -158,6 +158,11 @@ lane-clocks:
 			DB=$(LANE)/$(CLOCKS_STAGE).odb MODE=$$mode PARASITICS=$(CLOCKS_PARASITICS) \
 			TIMING_CORNER=$(CLOCKS_CORNER)) || exit 1; \
 	done
+
+# shift scan hops into and out of the registers behind the clock gates, at SS and FF, from a stage's database
+lane-gated-hops:
+	$(call OPENROAD,$(LANE),scripts/gated_scan_hops.tcl,gated_hops_$(CLOCKS_STAGE),DB=$(LANE)/$(CLOCKS_STAGE).odb \
+		SDC=constraints/rxeq_lane_shift.sdc)
 
 lane-timing: $(LANE)/4_place.odb
 	$(call OPENROAD,$(LANE),flow/timing.tcl,5_timing,DESIGN=rxeq_lane)

@@ -448,7 +448,9 @@ has none. The latch holds the rx side's bit for half a ``scan_clk`` period, so h
 on their skew. A synchronizer's second stage follows its first, and no chain starts or ends on a first stage.
 
 Only ``shift`` is timed. It runs with ``test_mode`` and ``scan_en`` at 1 and ``scan_clk`` at 100 MHz at most (300 ps
-setup uncertainty), with the tester's budget of 3,000 ps in and out on every port against ``scan_clk``.
+setup uncertainty), with the tester's budget of 3,000 ps in and out on every port against ``scan_clk``. The timer
+holds ``scan_en`` at the scan flip-flops' SE pins, not at the port, so that the adaptation and margining clock gates
+pass ``scan_clk`` and the scan hops of the 112 registers behind them in each lane are timed.
 ``laneN_rate_sel`` is held still through ``shift``, and the functional clocks may keep running. Capture with
 ``scan_en`` at 0 is not one of the signed-off modes. On run 36's final netlists the 52 chains shift intact in 1,093
 cycles (the run record *ECO route in sessions of its own*), and on run 24's lane netlist the six chains of the
@@ -521,6 +523,11 @@ lane  func_a,       ``core_clk``,    ``set_max_delay`` 1,000 ps (func_a)  an ent
 lane  shift         functional       ``set_disable_timing`` A1 and B1 to  OpenSTA's clock network      the functional modes
                     clocks           Y of the switch's AO222, A1 to Y of  ignores case values
                                      ``u_core_clock_mux/u_mux``
+lane  shift         ``scan_clk``     ``set_case_analysis`` 1 on SE of     the port also drives SE of   the gates' SE, timed from
+                                     every SDFH flip-flop, in place of    the two clock gates, and     the tester, and the CI
+                                     ``scan_en`` at the port              OpenSTA passes no edge       check, which fails on an
+                                                                          through a gate whose SE is   unclocked register or an SE
+                                                                          held at 1                    not at 1
 lane  shift         ``scan_clk`` to  ``set_max_delay`` 500 ps to the      the synchronizers stay on    the bound. The rate switch
                     rx clocks        switch's synchronizer first stages,  the rx clocks and take their check does not exercise
                                      ``set_false_path -hold``             requests from the select on  ``shift``.
@@ -548,6 +555,10 @@ top   shift         functional       ``set_disable_timing`` from          the la
                                      ``core_clk`` at every ``u_laneN``,   clock network ignores case
                                      and A1 to Y of                       values at the mux
                                      ``u_core_clock_mux/u_mux``
+top   shift         ``scan_clk``     ``set_case_analysis`` 1 on SE of the as at the lane, and the lane flat timing, which leaves
+                                     top's SDFH flip-flops and on         pins hold the ``scan_en``    out the lane pins and holds
+                                     ``u_laneN/scan_en``                  checks of the lane's model   each lane's flip-flops by
+                                                                                                       the lane's statement
 top   shift         ``scan_clk``     ``set_false_path -hold`` from        ``test_mode`` bypasses the   ``make check-reset-bypass``
                                      ``core_rst_n`` to                    core reset synchronizer, so  proves on the RTL that
                                      ``u_core_reset_sync/caught*/RESETN`` the removal check guards a   ``rst`` and ``port_rst``

@@ -111,6 +111,9 @@ Records:
   grid's stacks from the followpins cut to two columns, and the ECO stage's hold margin.
 * ``top_global_route_spef.rst`` (runs 25 and 26): repairs at global route from the routes' parasitics read back from
   SPEF, and the scan-enable trees repaired with their case values lifted.
+* ``lane_shift_gated_hops.rst``: shift timing through the lane's clock gates, with ``scan_en`` held at the scan
+  flip-flops' SE pins, the hops of the gated registers at the tree stage of the CI lane, and the CI check without
+  its waiver.
 * ``checks_*.rst`` and ``check_*_bad_input.rst``: the project's own checks, each with its run on the design and its
   failure on a damaged input.
 

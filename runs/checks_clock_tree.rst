@@ -5,8 +5,9 @@ Clock tree check
 func_b and shift. At the lane it follows the rx tree from the switch's AO222 output through buffers and clock gates
 to every flip-flop clock pin, and takes the latest clock arrival as the insertion from the clock's pin and the
 spread of the arrivals as the skew (limits 350 ps and 80 ps). The switch's own synchronizers are not on the tree. In
-shift the case value on ``scan_en`` is released for the measurement, because OpenSTA passes no edge through a clock
-gate whose SE is held at 1. At the top the same is done flat for ``core_clk`` from its port, through the top's test mux
+shift the constraints hold ``scan_en`` at the scan flip-flops' SE pins and leave the clock gates' SE free, since
+OpenSTA passes no edge through a gate whose SE is held at 1. Up to the runs of *Shift timing through the lane's clock
+gates* they held it at the port, and the check released it for the measurement. At the top the same is done flat for ``core_clk`` from its port, through the top's test mux
 and each lane's own mux, to every flip-flop and SRAM clock pin of the top and the lanes (limits 600 ps and 100 ps).
 
 Results

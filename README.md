@@ -27,6 +27,7 @@ either.
 | latency, sample to decision | at most 10 rx cycles | 8 | lane and top workload runs |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (run 24), again on runs 27 and 35; with --release, 28 checks (release 1.0) | runs/signoff.csv, lane_outline_fixed.rst, top_eco_route_sessions.rst |
 | lane setup and hold slack | at least 0 | setup +44.1 ps (func_a, SS), hold +9.2 ps, worst over every mode and corner | runs/signoff.csv |
+| shift scan hops of the lane's gated registers | at least 0 | hops into and out of the 112 registers behind the clock gates: setup +9,466.9 ps (SS), hold +5.8 ps (FF), after the tree of the CI lane on placement estimates; untimed by the flow and flat timing up to run 40 | lane_shift_gated_hops.rst |
 | rx insertion, lane pin through the switch | at most 350 ps | 266.0 ps (func_a), 265.8 ps (func_b), 288.8 ps (shift), SS with derates (run 24) | lane_outline_fixed.rst |
 | rx skew, each mode | at most 80 ps | 14.3 ps in each mode (run 24) | lane_outline_fixed.rst |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 36, run 39 from a clean checkout, and run 40); with --release, 30 checks (release 1.0) | top_eco_route_sessions.rst, scan_clock_balance.rst, runs/signoff.csv |
@@ -85,6 +86,11 @@ sources are the same) gave SIGNOFF PASS at both levels and every own check but f
 failed` (runs/scan_clock_balance.rst). Run 39 (`make signoff` from a clean checkout, commit 8200b61) had passed flat
 timing and missed the core_clk tree in shift (runs/make_signoff_clean.rst). No `--release` run was made of either,
 so the release stays on run 36.
+
+After run 40 the shift constraints of both levels hold `scan_en` at the scan flip-flops' SE pins instead of the port,
+so that the lanes' clock gates pass `scan_clk` and the scan hops of the registers behind them are timed and repaired
+(runs/lane_shift_gated_hops.rst). The flow's shift figures and flat timing of run 40 and earlier leave those hops out.
+No routed build, sign-off run or flat timing check has been made with the new constraints.
 
 ![Routed top of run 40, signal metal](runs/top_layout.png)
 
