@@ -16,19 +16,24 @@ set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 # macro origins step by 0.432 um, a whole number of M5 tracks and of sites, so that the lanes' pins stay on the
 # top's tracks. SRAM origins sit on the M4 pitch for their pins.
 proc snap {value} { expr {ceil($value / 0.432 - 1e-9) * 0.432} }
+proc snap_down {value} { expr {floor($value / 0.432 + 1e-9) * 0.432} }
 
-# row of lanes 4 um from the south edge, 8 um channels, SRAM groups at both ends with an engine channel each
+# row of lanes 4 um from the south edge, 8 um channels, SRAM groups at both ends
+# every gap between neighbouring macros in the row is at most 10 um. each SRAM's engine stands in the gap on its pin
+# side, so the gaps at the row's ends, between SRAM 3 and lane 0 and between lane 7 and SRAM 4, are engine channels
+# as wide as the grid allows under the limit.
 set margin 1.08
 set lane_y 4.0
 set lane_channel 8.0
-set engine_channel 12.096
+set engine_channel 9.936
+set channel_limit 10.0
 set strip 12.0
 set sram_y 4.032
-set group_width [expr {4 * ($sram_width + $engine_channel)}]
-set first_lane_x [snap [expr {$margin + $group_width + $lane_channel}]]
+set sram_step [expr {$sram_width + $engine_channel}]
+set first_lane_x [snap_down [expr {$margin + 3 * $sram_step + $sram_width + $channel_limit}]]
 set lane_pitch [snap [expr {$lane_width + $lane_channel}]]
-set east_group_x [snap [expr {$first_lane_x + 7 * $lane_pitch + $lane_width + $lane_channel}]]
-set core_width [expr {ceil(($east_group_x + $group_width - $margin) / 0.054) * 0.054}]
+set east_group_x [snap_down [expr {$first_lane_x + 7 * $lane_pitch + $lane_width + $channel_limit}]]
+set core_width [expr {ceil(($east_group_x + 3 * $sram_step + $sram_width - $margin) / 0.054 - 1e-9) * 0.054}]
 set core_height [expr {ceil(($lane_y + $lane_height + $strip - $margin) / 0.27) * 0.27}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -56,9 +61,8 @@ for {set lane 0} {$lane < 8} {incr lane} {
 
 # SRAMs: the kit's macro has its pins on its west edge, so the west group is mirrored to face its engines
 for {set map 0} {$map < 4} {incr map} {
-  place_fixed u_eyemap$map/u_sram/u_macro [expr {$margin + $map * ($sram_width + $engine_channel)}] $sram_y MY
-  place_fixed u_eyemap[expr {$map + 4}]/u_sram/u_macro \
-    [expr {$east_group_x + $map * ($sram_width + $engine_channel) + $engine_channel}] $sram_y R0
+  place_fixed u_eyemap$map/u_sram/u_macro [expr {$margin + $map * $sram_step}] $sram_y MY
+  place_fixed u_eyemap[expr {$map + 4}]/u_sram/u_macro [expr {$east_group_x + $map * $sram_step}] $sram_y R0
 }
 
 # pins: each lane's AFE and clock pins under it, its decision, rate and reset pins over it, on the lane's own x

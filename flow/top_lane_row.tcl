@@ -1,5 +1,5 @@
-# the lane row and its channels hold no standard cells: the region from 8 um west of the first lane to 8 um east of
-# the last, over the lanes' height
+# the lane row and its channels hold no standard cells: the region from the first lane's west edge to the last
+# lane's east edge, over the lanes' height. the gaps beyond it belong to the engines of SRAMs 3 and 4.
 proc lane_row_region {} {
   set region {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -16,7 +16,7 @@ proc lane_row_region {} {
       [expr {max($top, $y1)}]]
   }
   lassign $region left bottom right top
-  list [expr {$left - 8.0}] $bottom [expr {$right + 8.0}] $top
+  list $left $bottom $right $top
 }
 
 # cells over the lane row, or in the strip under it, move to the strip north of it before legalization, but for
