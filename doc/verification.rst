@@ -114,7 +114,7 @@ check-rate-switch-top  the same two benches on the lane inside the routed top, w
 check-slvt             SLVT share of a netlist's cells
 check-clock-tree       rx insertion and skew per mode in the lane, core_clk insertion and skew flat across the top
 check-flat-timing      flat timing of the top with all eight lanes, every mode and corner
-check-floorplan        outline, utilization, pin sides, the M6 bands, macro orientation, channels
+check-floorplan        outline, utilization, pin sides, the M6 bands, macro orientation, every gap in the top's macro row
 ====================== ===================================================================================================
 
 The gate-level rate_switch run of ``check-rate-switch`` takes its delays from the SDF that the check's timing session

@@ -70,7 +70,7 @@ Records:
 * ``lane_ci_sdc_names.rst`` (run 2): the CI's constraint check after an RTL change, and its fix.
 * ``lane_constraints_early.rst`` (run 4): clock selection per mode and the early check.
 * ``top_placement.rst`` (runs 5, 6 and 8): top floorplan, power grid fix, timing model fix, early check.
-* ``check_floorplan_bad_input.rst`` (run 7): the floorplan check seen to fail.
+* ``check_floorplan_bad_input.rst`` (run 7): the floorplan check seen to fail, on the lane and on the top's macro row.
 * ``lane_ffe_taps.rst`` (run 9): the tap count chosen at the first synthesis. Runs 1 to 8 are of the three-tap lane.
 * ``lane_two_taps_placement.rst`` (run 10): outline of the two-tap lane, scan swap and stitching, placement.
 * ``lane_scan_crossings.rst``: why no chain ends on a synchronizer's first stage.

@@ -1,5 +1,5 @@
-Floorplan check on a damaged lane floorplan
-===========================================
+Floorplan check on damaged floorplans
+=====================================
 
 The floorplan check (``scripts/check_floorplan.tcl``) was run once on a copy of the lane's floorplan database in
 which the pin ``afe_sample[0]`` had been moved to the north edge and one of the M6 bands reserved for the top had been
@@ -19,3 +19,27 @@ The check failed with exit status 1:
 
 The moved pin shifts the centre of column 0, so the whole column and the two decision pins held against it are
 reported. The same script passes on the undamaged floorplan and on the placed lane.
+
+Top macro row
+-------------
+
+The top's part of the check measures each of the fifteen gaps between neighbouring macros in the row, SRAMs included,
+against 10 um, and the seven lane channels against 8 um as well. It was run once on a copy of a trial top floorplan
+(built on trial lane views written from the lane's grid database) in which SRAM 5 had been moved 1.08 um west and
+lane 4 0.432 um west. The check failed with exit status 1:
+
+.. code-block:: text
+
+   ok   lane channel, lane 2 to lane 3: 8.046 um, from 8 to at most 10
+   FAIL lane channel, lane 3 to lane 4: 7.614 um, from 8 to at most 10
+   ok   lane channel, lane 4 to lane 5: 8.478 um, from 8 to at most 10
+   ...
+   ok   channel, SRAM 4 to SRAM 5: 8.856 um, at most 10
+   FAIL channel, SRAM 5 to SRAM 6: 11.016 um, at most 10
+   ok   channel, SRAM 6 to SRAM 7: 9.936 um, at most 10
+   ...
+   check_floorplan: 2 failed
+
+Each move narrows one gap and widens its neighbour, and only the gap beyond a bound is reported. The undamaged copy
+passes with every SRAM gap at 9.936 um, 9.800 um from SRAM 3 to lane 0, 8.046 um between lanes and 9.774 um from
+lane 7 to SRAM 4.

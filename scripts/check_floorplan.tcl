@@ -250,22 +250,44 @@ if {$::env(LEVEL) eq "rxeq_lane"} {
 
 if {$::env(LEVEL) eq "rxeq_top"} {
 
-  # lanes: a row of eight, unrotated, 4 um from the south edge, channels of 8 to 10 um
+  # lanes: a row of eight, unrotated, 4 um from the south edge
   set lanes {}
   for {set lane 0} {$lane < 8} {incr lane} { lappend lanes [$block findInst u_lane$lane] }
   set bad {}
-  set channels {}
-  set previous ""
   foreach inst $lanes {
-    set box [$inst getBBox]
-    if {[$inst getOrient] ne "R0" || abs([um [$box yMin]] - 4.0) > 0.05} { lappend bad [$inst getName] }
-    if {$previous ne ""} { lappend channels [expr {[um [$box xMin]] - [um [[$previous getBBox] xMax]]}] }
-    set previous $inst
+    if {[$inst getOrient] ne "R0" || abs([um [[$inst getBBox] yMin]] - 4.0) > 0.05} { lappend bad [$inst getName] }
   }
   verdict [expr {![llength $bad]}] "lanes unrotated, 4 um from the south edge: [llength $bad] misplaced $bad"
-  set narrow [tcl::mathfunc::min {*}$channels]
-  set wide [tcl::mathfunc::max {*}$channels]
-  verdict [expr {$narrow >= 8.0 && $wide <= 10.0}] [format "lane channels %.3f to %.3f um, from 8 to at most 10" $narrow $wide]
+
+  # macro row: SRAMs 0 to 3, lanes 0 to 7, SRAMs 4 to 7, west to east, every gap at most 10 um and the lane channels
+  # at least 8 um
+  set row {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {^u_lane(\d)$} $name -> index]} {
+      set name "lane $index"
+    } elseif {[regexp {^u_eyemap(\d)/} $name -> index]} {
+      set name "SRAM $index"
+    }
+    lappend row [list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]] $name]
+  }
+  set row [lsort -real -index 0 $row]
+  set order [lmap macro $row { lindex $macro 2 }]
+  set expected {}
+  foreach map {0 1 2 3} { lappend expected "SRAM $map" }
+  foreach lane {0 1 2 3 4 5 6 7} { lappend expected "lane $lane" }
+  foreach map {4 5 6 7} { lappend expected "SRAM $map" }
+  verdict [expr {$order eq $expected}] "macro row west to east: [join $order {, }]"
+  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    set gap [expr {[lindex $east 0] - [lindex $west 1]}]
+    set pair "[lindex $west 2] to [lindex $east 2]"
+    if {[string match lane* [lindex $west 2]] && [string match lane* [lindex $east 2]]} {
+      verdict [expr {$gap >= 8.0 && $gap <= 10.0}] [format "lane channel, %s: %.3f um, from 8 to at most 10" $pair $gap]
+    } else {
+      verdict [expr {$gap > 0.0 && $gap <= 10.0}] [format "channel, %s: %.3f um, at most 10" $pair $gap]
+    }
+  }
 
   # SRAMs: maps 0 to 3 west of the lanes, 4 to 7 east, R0 or MY, pin edge towards the lanes' side of the group
   set west [um [[[lindex $lanes 0] getBBox] xMin]]
