@@ -411,7 +411,7 @@ DEF of its final database. None of them is left to the die top, because the top'
 its own routes close the outline above and around them.
 
 The keep-outs inside the block are the top's, and the die top needs none of them beyond the outline. The lanes stand
-4 um from the south edge with 8.04 um channels between them, the rows stop 1.08 um from every macro, and the
+4 um from the south edge with 8.04 um channels between them, the rows stop about 2 um from every macro, and the
 lane's abstract obstructs M1 to M6 over the lane except the pin rows, its straps and the bands. The outline itself is
 a placement and routing keep-out for the die top on M1 to M9.
 

@@ -152,18 +152,22 @@ and the router's last faults of run 30 sat on them (runs/top_grid_stacks.rst).
 Top floorplan
 -------------
 
-The eight lanes stand in a row 4 um from the south edge of the die, unrotated, with 8 um channels between them (the
-limit is 10 um). The SRAMs (``fakeram_256x128``, 16.72 by 84 um) stand in two groups of four, lanes 0 to 3 at the west
-end and lanes 4 to 7 at the east end. They are not rotated (R0 or MY) because their pins and supply stripes are on M4,
-which is horizontal. R0 puts the pins on the west edge and MY on the east edge, and each SRAM faces its engine across a
-routing channel. Each engine sits beside its SRAM, so the 266-bit SRAM interface stays local, and only the engine's
-request, report and response interfaces cross the die. The packet encoder's grant, which is the ready of every response
-source, is a register at the centre, so no path between an engine or a lane link and the encoder crosses the die more
-than once in a cycle. Global placement keeps the encoder's and the decoder's cells in a region 160 um wide under the
-management pins, because placed by wire length alone each select gate of the encoder's response mux stands beside its
-source, and the decoder's gates drift toward the engines and lane links that they serve. The lane row and its channels
-have no placement rows, and the strip under the lanes holds only the AFE ports' buffers, so repeaters of nets that
-cross the die stand in the strip north of the lanes.
+The eight lanes stand in a row 4 um from the south edge of the die, unrotated, with 8 um channels between them. The
+SRAMs (``fakeram_256x128``, 16.72 by 84 um) stand in two groups of four, lanes 0 to 3 at the west end and lanes 4 to 7
+at the east end. They are not rotated (R0 or MY) because their pins and supply stripes are on M4, which is horizontal.
+R0 puts the pins on the west edge and MY on the east edge, and each SRAM faces its engine across the channel on its pin
+side. The engines of SRAMs 3 and 4 therefore stand in the channels between their groups and the end lanes. Every gap
+between neighbouring macros in the row, lane channels and engine channels alike, is at most 10 um, which is the limit
+for the top's channels. The floorplan cuts the rows 1.08 um from every macro, but the tap insertion cuts them again at
+its default halo of 2 um, so an engine channel holds 5.7 to 5.9 um of rows beside its SRAM and each engine also takes
+part of the strip north of its group. Each engine sits beside its SRAM, so the 266-bit SRAM interface stays local, and
+only the engine's request, report and response interfaces cross the die. The packet encoder's grant, which is the ready
+of every response source, is a register at the centre, so no path between an engine or a lane link and the encoder
+crosses the die more than once in a cycle. Global placement keeps the encoder's and the decoder's cells in a region 160
+um wide under the management pins, because placed by wire length alone each select gate of the encoder's response mux
+stands beside its source, and the decoder's gates drift toward the engines and lane links that they serve. The lane row
+from lane 0's west edge to lane 7's east edge has no placement rows, and the strip under the lanes holds only the AFE
+ports' buffers, so repeaters of nets that cross the die stand in the strip north of the lanes.
 
 The die height is set by the SRAM with a 4 um halo above and below it. The strip north of the lanes holds the lane links
 over their lanes and the packet decoder and encoder at the centre under the management pins. Decision lines run about
@@ -188,22 +192,44 @@ top's own cells                  16,000 x 0.134 um²                 2,140 um² 
 strip area                       896 x 18                           16,100 um²
 ================================ ================================== =================== ==========
 
-The measured lane outline replaced the estimates, and the top floorplan built from it (``flow/top_floorplan.tcl``)
-measures:
+The measured lane outline (139.266 by 87.21 um) replaced the estimates. The top floorplan (``flow/top_floorplan.tcl``)
+builds the row from the west. Lane origins step by 0.432 um, so lane 0 stands at the last step that leaves at most
+10 um after SRAM 3, and SRAM 4 at the last step that leaves at most 10 um after lane 7. Between two SRAMs the engine
+channel is 9.936 um (23 steps).
 
-================================ ===================================================================
-figure                           value
-================================ ===================================================================
-lane outline                     139.27 x 87.21 um, 12,145 um², 1.6:1
-lane row                         eight lanes, R0, 4.0 um from the south edge, pitch 147.312 um
-channels between lanes           8.04 um
-SRAM groups                      four SRAMs at each end, 16.72 x 84 um each, 12.1 um engine channels,
-                                 west group MY, east group R0
-strip north of the lanes         13.28 um
-die                              1,419.28 x 104.49 um, 148,301 um² (core 145,014 um²)
-================================ ===================================================================
+================================ ============================================ ===================
+figure                           arithmetic                                   value
+================================ ============================================ ===================
+SRAM step                        16.72 + 9.936                                26.656 um
+SRAM 3, east edge                1.08 + 3 x 26.656 + 16.72                    97.768 um
+lane 0, west edge                97.768 + 10, down to a 0.432 um step         107.568 um
+lane pitch                       139.266 + 8, up to a 0.432 um step           147.312 um
+lane 7, east edge                107.568 + 7 x 147.312 + 139.266              1,278.018 um
+SRAM 4, west edge                1,278.018 + 10, down to a 0.432 um step      1,287.792 um
+SRAM 7, east edge                1,287.792 + 3 x 26.656 + 16.72               1,384.48 um
+die width                        core up to a whole site, 1.08 um margins     1,385.586 um
+die height                       4 + 87.21 + 12 + margins, whole rows         104.49 um
+strip north of the lanes         104.49 - 4 - 87.21                           13.28 um
+die area                         1,385.586 x 104.49                           144,780 um² (core 141,566 um²)
+================================ ============================================ ===================
 
-The die is 289 um wider and 12.5 um taller than estimated, because the two-tap lane measured 139.27 by 87.21 um
+The fifteen gaps of the row, west to east:
+
+================================ ============ ============================================================
+gap                              width        holds
+================================ ============ ============================================================
+SRAM 0 to 1, 1 to 2, 2 to 3      9.936 um     engines of maps 0 to 2
+SRAM 3 to lane 0                 9.800 um     engine of map 3
+lane to lane, seven              8.046 um     no rows over the lanes' height
+lane 7 to SRAM 4                 9.774 um     engine of map 4
+SRAM 4 to 5, 5 to 6, 6 to 7      9.936 um     engines of maps 5 to 7
+================================ ============ ============================================================
+
+The floorplan check measures every gap against 10 um, and the lane channels against 8 um as well. Up to run 40 the
+SRAMs stood 12.096 um apart and about 20.2 um from the end lanes (an 8 um lane channel and an engine channel), and
+the die was 1,419.28 um wide (148,301 um²).
+
+The die is 256 um wider and 12.5 um taller than estimated, because the two-tap lane measured 139.27 by 87.21 um
 against the planned 105 by 66 um.
 
 Static IR drop
@@ -310,7 +336,7 @@ item                                        limit        plan      note
 latency from ``afe_sample`` to ``dec_data`` 10 cycles    8 cycles  R1 to R8, 8 ns in mode A and 16 ns in mode B
 SLVT share                                  28% of cells LVT first SLVT only where timing repair needs it, measured at each level
 starting utilization                        54%          54%       lane core
-channels between lanes                      10 um        8 um
+gaps between macros in the row              10 um        8 um      8 um between lanes, 9.774 to 9.936 um beside the SRAMs
 =========================================== ============ ========= ==============================================================
 
 Estimates and what replaces them
