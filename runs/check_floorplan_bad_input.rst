@@ -24,7 +24,7 @@ Top macro row
 -------------
 
 The top's part of the check measures each of the fifteen gaps between neighbouring macros in the row, SRAMs included,
-against 10 um, and the seven lane channels against 8 um as well. It was run once on a copy of a trial top floorplan
+against 10 um, and the seven lane channels against 8 um as well. It was run on a copy of a trial top floorplan
 (built on trial lane views written from the lane's grid database) in which SRAM 5 had been moved 1.08 um west and
 lane 4 0.432 um west. The check failed with exit status 1:
 
@@ -43,3 +43,18 @@ lane 4 0.432 um west. The check failed with exit status 1:
 Each move narrows one gap and widens its neighbour, and only the gap beyond a bound is reported. The undamaged copy
 passes with every SRAM gap at 9.936 um, 9.800 um from SRAM 3 to lane 0, 8.046 um between lanes and 9.774 um from
 lane 7 to SRAM 4.
+
+The top placed on the same views from the previous floorplan script, with 12.096 um between SRAMs and each group about
+20.2 um from its end lane, fails the eight gaps beside the SRAMs and passes the lane channels:
+
+.. code-block:: text
+
+   FAIL channel, SRAM 0 to SRAM 1: 12.096 um, at most 10
+   FAIL channel, SRAM 1 to SRAM 2: 12.096 um, at most 10
+   FAIL channel, SRAM 2 to SRAM 3: 12.096 um, at most 10
+   FAIL channel, SRAM 3 to lane 0: 20.168 um, at most 10
+   FAIL channel, lane 7 to SRAM 4: 20.142 um, at most 10
+   FAIL channel, SRAM 4 to SRAM 5: 12.096 um, at most 10
+   FAIL channel, SRAM 5 to SRAM 6: 12.096 um, at most 10
+   FAIL channel, SRAM 6 to SRAM 7: 12.096 um, at most 10
+   check_floorplan: 8 failed
