@@ -982,6 +982,10 @@ task automatic margin_settings_cases();
   if (clean)
     check_status(16'h0020, 16'h0070, "after the scan with the settle time lowered");
   cfg_expect(ADDRESS_MARGIN_SETTLE, 16'd3);
+
+  // a dwell length with bits 7, 5, 3 and 1 set, reported whole
+  margin_scan(12, 12, 4, 4, 12, 170, 1'b0);
+  wait_reports();
 endtask
 
 // Requests taken whole while the rx side is in reset are answered with errors even when the responses cannot leave
