@@ -178,12 +178,6 @@ sources.VDD = [
   ["M9", 1364.280, 69.245],
   ["M9", 1364.280, 77.245],
   ["M9", 1364.280, 85.245],
-  ["M9", 1414.280, 19.245],
-  ["M9", 1414.280, 27.245],
-  ["M9", 1414.280, 35.245],
-  ["M9", 1414.280, 69.245],
-  ["M9", 1414.280, 77.245],
-  ["M9", 1414.280, 85.245],
 ]
 sources.VSS = [
   ["M9", 11.080, 19.245],
@@ -354,12 +348,6 @@ sources.VSS = [
   ["M9", 1361.080, 69.245],
   ["M9", 1361.080, 77.245],
   ["M9", 1361.080, 85.245],
-  ["M9", 1411.080, 19.245],
-  ["M9", 1411.080, 27.245],
-  ["M9", 1411.080, 35.245],
-  ["M9", 1411.080, 69.245],
-  ["M9", 1411.080, 77.245],
-  ["M9", 1411.080, 85.245],
 ]
 
 [[macro]]
