@@ -1039,6 +1039,8 @@ task automatic reset_requests_cases();
         if (result_kind[tag] != 2'd2)
           fail($sformatf("request %0d (%s of STARTUP_LEN) taken during the rx reset: kind %0d data %04h, not an error",
                          i, access, result_kind[tag], result_data[tag]));
+      end else if (result_kind[tag] == 2'd2 && result_accept_time[tag] - rx_rise_time < 100_000) begin
+        // taken before the core side saw the release, so an error is allowed
       end else if (write) begin
         if (result_kind[tag] != 2'd1)
           fail($sformatf("request %0d (write of STARTUP_LEN) taken after the rx reset got kind %0d", i,

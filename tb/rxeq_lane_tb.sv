@@ -994,6 +994,7 @@ module rxeq_lane_tb;
   int          next_tag = 0;
   int          done_tags = 0;
   logic [1:0]  result_kind [0:MAX_TAGS-1];
+  longint      result_accept_time [0:MAX_TAGS-1];
   logic [15:0] result_data [0:MAX_TAGS-1];
   bit          sending_second = 1'b0;
   int          core_edge = 0;
@@ -1219,6 +1220,7 @@ module rxeq_lane_tb;
       fail($sformatf("response order: tag %0d completed while %0d was next", request.tag, done_tags));
     result_kind[request.tag] = kind;
     result_data[request.tag] = data;
+    result_accept_time[request.tag] = request.accept_time;
     done_tags = request.tag + 1;
   endtask
 
