@@ -162,7 +162,7 @@ lane-clocks:
 # shift scan hops into and out of the registers behind the clock gates, at SS and FF, from a stage's database
 lane-gated-hops:
 	$(call OPENROAD,$(LANE),scripts/gated_scan_hops.tcl,gated_hops_$(CLOCKS_STAGE),DB=$(LANE)/$(CLOCKS_STAGE).odb \
-		SDC=constraints/rxeq_lane_shift.sdc)
+		SDC=constraints/rxeq_lane_shift.sdc PARASITICS=$(CLOCKS_PARASITICS))
 
 lane-timing: $(LANE)/4_place.odb
 	$(call OPENROAD,$(LANE),flow/timing.tcl,5_timing,DESIGN=rxeq_lane)

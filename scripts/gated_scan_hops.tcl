@@ -6,7 +6,11 @@ set_wire_rc -clock -layer M5
 # constraints ahead of the parasitics, so that estimated clock nets take the clock wire model
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-estimate_parasitics -placement
+if {$::env(PARASITICS) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(PARASITICS)
+}
 
 # registers behind the clock gates, through the gated clock's buffers
 set gated {}
