@@ -153,6 +153,8 @@ mutant that survives gets a run that catches it, or a reason here that it change
 ===== ====== ======================================================= ====================================================
 level draw   mutant                                                  caught by
 ===== ====== ======================================================= ====================================================
+lane  7      bit 7 of the margining unit's per-point dwell length     margin_commands, the one-point scan of dwell 170
+             stuck at 0
 lane  94     ``read_valid`` of the request FIFO ignores ``read_rst``  reset_core, a write taken at E2 of a core reset
 lane  96     ``cfg_in_ready`` low while a request is held             the link rate, in every run with back-to-back flits
 top   11     ``rx_clk_out`` of lane 0 stops (it hung the run)         every run, 200 ns after the start
@@ -160,7 +162,10 @@ top   16     lane 0's core_clk test mux passes core_clk in test mode  mgmt, test
 top   97     lane 7's first offset follows the register in mid-scan   eyemap, the two-row scan on every lane
 ===== ====== ======================================================= ====================================================
 
-These survivors change no output:
+Lane draw 7 is from the present RTL. The other rows are from the draws of the RTL before the repairs of the margining
+unit, the configuration endpoint and the preset loads, whose numbers differ from the present draw's.
+
+These survivors of the present draws change no output:
 
 Lane draw 93, ``write_ready`` stuck at 1 in the request FIFO's ``write_enable``.
    The core side writes the FIFO only while its queue of unanswered requests has room, and a request leaves that queue
@@ -185,7 +190,7 @@ Lane draw 104, ``dwell_offset`` loaded in every cycle but the one that ends a dw
    mutant before the margining unit held a new scan for its predecessor's last report, since the next scan's codes
    then replaced the waiting report's offset.
 
-Top draw 109, the reset value of ``access_state`` in lane 0's register block is ``ACCESS_EXECUTE``.
+Top draw 108, the reset value of ``access_state`` in lane 0's register block is ``ACCESS_EXECUTE``.
    During the rx logic reset ``access_write`` is 0, so no write executes, and the response registers load values that
    the next request's execute edge overwrites. After the release the block passes through respond to idle in two
    cycles, while the endpoint's rx side is still in reset (it waits for the reset to come back from the core side,
