@@ -214,7 +214,7 @@ lane-abstract: $(LANE)/6_final.odb
 # the lane's own RTL stays out, or its parameter would be passed to the Liberty cell that stands in for it.
 .PHONY: top top-synth top-floorplan top-scan-replace top-pdn top-global-place top-scan-stitch top-place top-timing \
 	top-picture top-layout-picture top-check-floorplan top-cts top-repair top-global-route top-route top-eco \
-	top-eco-route top-final top-gds top-bumps
+	top-eco-route top-hold-round top-hold-route top-final top-gds top-bumps
 
 top: $(TOP)/6_final.gds
 
@@ -307,7 +307,15 @@ $(TOP)/6_3_3_eco_func_a.odb: $(TOP)/6_2_route.odb \
 $(TOP)/6_3_eco.odb: $(TOP)/6_3_3_eco_func_a.odb $(call stamp,flow/top_eco_route.tcl)
 	$(MAKE) top-eco-route
 
-$(addprefix $(TOP)/6_final.,odb def v spef) &: $(TOP)/6_3_eco.odb $(call stamp,flow/top_final.tcl)
+# a last round of hold repair in shift on the ECO's routed wires. the lanes' scan_clk taps that the ECO's shift
+# session changes are estimated there and routed only afterwards, and in run 41 they came out about 20 ps later.
+$(TOP)/6_4_1_hold_shift.odb: $(TOP)/6_3_eco.odb $(call stamp,flow/top_eco.tcl constraints/rxeq_top_shift.sdc)
+	$(MAKE) top-hold-round
+
+$(TOP)/6_4_eco.odb: $(TOP)/6_4_1_hold_shift.odb $(call stamp,flow/top_eco_route.tcl)
+	$(MAKE) top-hold-route
+
+$(addprefix $(TOP)/6_final.,odb def v spef) &: $(TOP)/6_4_eco.odb $(call stamp,flow/top_final.tcl)
 	$(MAKE) top-final
 
 top-cts: $(TOP)/4_place.odb
@@ -353,7 +361,15 @@ top-eco-route: $(TOP)/6_3_3_eco_func_a.odb
 	$(call OPENROAD,$(TOP),flow/top_eco_route.tcl,6_3_eco,SOURCE=6_3_3_eco_func_a RESULT=6_3_eco \
 		$(TOP_MACROS) NUM_CORES=$(ROUTE_CORES))
 
-top-final: $(TOP)/6_3_eco.odb
+top-hold-round: $(TOP)/6_3_eco.odb
+	$(call OPENROAD,$(TOP),flow/top_eco.tcl,6_4_1_hold_shift,MODE=shift SOURCE=6_3_eco RESULT=6_4_1_hold_shift \
+		ECO_HOLD_ROUND=1 $(TOP_MACROS))
+
+top-hold-route: $(TOP)/6_4_1_hold_shift.odb
+	$(call OPENROAD,$(TOP),flow/top_eco_route.tcl,6_4_eco,SOURCE=6_4_1_hold_shift RESULT=6_4_eco \
+		$(TOP_MACROS) NUM_CORES=$(ROUTE_CORES))
+
+top-final: $(TOP)/6_4_eco.odb
 	$(call OPENROAD,$(TOP),flow/top_final.tcl,6_final,$(TOP_MACROS))
 
 top-layout-picture: $(TOP)/6_final.gds

@@ -19,7 +19,6 @@ exec env ECO_EXTRACT=$source ECO_SPEF=$spef openroad -no_init -exit -threads $::
 
 read_db $source
 set block [ord::get_db_block]
-read_constraints $::env(MODE)
 source $platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -32,6 +31,11 @@ estimate_parasitics -placement
 foreach scene {slow fast} {
   read_spef -corner $scene -reduce $spef
 }
+
+# constraints after the extracted wires, so that the tester's budgets count from the mean scan_clk arrival that
+# sign-off takes on the same wires. read before them in run 41, the reference register stood 35 ps later at FF, and
+# the lanes' rx_rst_n pins missed hold by up to 10 ps at sign-off.
+read_constraints $::env(MODE)
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
@@ -57,7 +61,7 @@ if {$last} {
 set clean [expr {$hold_slack >= $hold_margin && $setup_slack >= 0 && $misses == 0}]
 source flow/top_eco_scan_balance.tcl
 set scan_plan {}
-if {$::env(MODE) eq "shift"} {
+if {$::env(MODE) eq "shift" && ![info exists ::env(ECO_HOLD_ROUND)]} {
   set scan_plan [scan_balance_plan]
   if {[dict size $scan_plan]} { set clean 0 }
 }

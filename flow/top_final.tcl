@@ -1,5 +1,5 @@
 source flow/top_corners.tcl
-read_db $::env(LEVEL_DIR)/6_3_eco.odb
+read_db $::env(LEVEL_DIR)/6_4_eco.odb
 read_constraints func_a
 
 # every row filled, after routing, with fillers alone: decap cells would need their M1 clear of the routes
