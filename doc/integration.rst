@@ -4,21 +4,15 @@ Whanganui-RXEQ integration notes
 ``rxeq_top`` is handed to the die top as a hard macro. It sits between the eight AFE lanes of one receive direction,
 which face its south edge, and the transmit side and the management block, which face its north edge. It contains
 eight hardened lanes (``rxeq_lane``) in a row along its south edge, the management interface, the configuration links
-to the lanes and eight eye-map engines, each with one ``fakeram_256x128``. The die is 1,419.28 by 104.49 um
-(148,301 um²) and the lane 139.27 by 87.21 um.
+to the lanes and eight eye-map engines, each with one ``fakeram_256x128``. The die is 1,385.59 by 104.49 um
+(144,780 um²) and the lane 139.27 by 87.21 um.
 
-The lane of the current flow (run 24, rebuilt as runs 27 and 35 with the same figures) passes its own sign-off run,
-recorded in the sign-off record. The top of run 36, built on run 35's lane, passes its whole sign-off run (SIGNOFF
-PASS, 29 checks: setup +52.3 ps and hold +6.5 ps over every mode and corner, DRC with no judged marker on 313 windows,
-LVS and routing clean, static drop 1.84% (VDD) and 1.67% (VSS) with the lanes' power counted), recorded in the same
-record. The project's flat timing check passes every mode at SS and FF on run 36, and its ``core_clk`` tree check
-fails on insertion in every mode and on skew in ``shift``, so the block as a whole is not signed off. The sign-off
-pending list gives that open item with its figure. Figures in these notes come from run 27 (lane) and run 36 (top)
-unless another run is named. Where a figure is given for run 33, the run before run 36 with a whole sign-off run,
-it was not read again on run 36; where neither record gives one, run 28's is kept with its run named. The flow has
-changed since run 33 in its ``shift`` hold repair at the outputs that the top's own registers drive (Constraints and
-exceptions) and in the ECO stage's detailed route, which now runs in sessions of its own (the run record *ECO route
-in sessions of its own*).
+The lane of run 41 passes its own sign-off run, recorded in the sign-off record. The top of run 42, built on run
+41's lane, passes the slack check of its sign-off run and the project's flat timing check in every mode at SS and
+FF, and its ``core_clk`` tree check fails in ``shift`` (run record *Lane repairs, gated scan hops and SRAM
+channels*), so the block as a whole is not signed off. The sign-off pending list gives that open item with its
+figure. Figures in these notes that name no run come from runs 41 and 42. A figure that names an earlier run was not
+read again on runs 41 and 42, whose lane RTL, shift constraints, top floorplan and ECO stage differ from that run's.
 
 Views
 -----
@@ -140,10 +134,10 @@ rx skew, each mode                                      80 ps   14.3 ps         
 ``laneN_rx_clk_out`` after ``laneN_rx_clk_b``, func_b           279.8 to 287.2 ps    142.8 to 146.4 ps 36, flat
 ``core_clk``, mean arrival at the management registers          602.6 ps             385.1 ps          28
 ``core_clk`` port skew at the management registers      100 ps  156.0 ps             55.6 ps           28
-``core_clk`` insertion, flat                            600 ps  580.5 ps, and        not measured      40, flat
-                                                                596.9 ps in shift
-``core_clk`` skew, flat                                 100 ps  80.4 ps, and         not measured      40, flat
-                                                                84.8 ps in shift
+``core_clk`` insertion, flat                            600 ps  592.1 ps, and        not measured      42, flat
+                                                                610.0 ps in shift
+``core_clk`` skew, flat                                 100 ps  96.2 ps, and         not measured      42, flat
+                                                                100.3 ps in shift
 ======================================================= ======= ==================== ================= ========
 
 The rx figures are the clock tree check's on the routed lane of run 24. Run 27 rebuilt that lane with the same
@@ -155,12 +149,12 @@ arrival less that mean. At SS the latest was ``u_encoder/source_ready[4]`` at 75
 and at TT the port skew was 93.0 ps, which passed. Run 33's sign-off run passes the port skew check, and its record
 gives no figure for it.
 
-The flat ``core_clk`` figures are the clock tree check's on run 40 with run 35's lane, at SS with derates, over the
-top's flip-flops, its eight SRAM clock pins and the ``core_clk`` registers of each lane (6,012 sinks). In ``func_a``
-and ``func_b`` (the same trees) the SRAM clock pins arrive from 501.7 to 554.9 ps, the top's 3,860 flip-flops from
-500.1 to 580.5 ps and the lanes' 2,144 registers from 522.6 to 560.4 ps. In ``shift`` the SRAM clock pins take
-``scan_clk`` from 513.7 to 566.9 ps, the top's flip-flops from 512.1 to 592.5 ps and the lanes' registers from 563.9
-to 596.9 ps, so the lanes set the insertion there with 3.1 ps to spare (run record *scan_clk balance*).
+The flat ``core_clk`` figures are the clock tree check's on run 42 with run 41's lane, at SS with derates, over the
+top's flip-flops, its eight SRAM clock pins and the ``core_clk`` registers of each lane (6,020 sinks). In ``func_a``
+and ``func_b`` (the same trees) the SRAM clock pins arrive from 510.8 to 556.4 ps, the top's 3,860 flip-flops from
+495.9 to 592.1 ps and the lanes' 2,152 registers from 503.8 to 551.3 ps. In ``shift`` the SRAM clock pins take
+``scan_clk`` from 524.6 to 570.3 ps, the top's flip-flops from 509.7 to 605.9 ps and the lanes' registers from 568.8
+to 610.0 ps, which misses both limits.
 
 The ``core_clk`` pin is at the north centre (x = 687.12 um) and feeds the AO22 test mux (``u_core_clock_mux/u_mux``)
 alone. The flow moves the mux under the pin, and the mux's output drives a spine of BUFx16f stages about 100 um apart,

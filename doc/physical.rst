@@ -225,9 +225,7 @@ lane 7 to SRAM 4                 9.774 um     engine of map 4
 SRAM 4 to 5, 5 to 6, 6 to 7      9.936 um     engines of maps 5 to 7
 ================================ ============ ============================================================
 
-The floorplan check measures every gap against 10 um, and the lane channels against 8 um as well. Up to run 40 the
-SRAMs stood 12.096 um apart and about 20.2 um from the end lanes (an 8 um lane channel and an engine channel), and
-the die was 1,419.28 um wide (148,301 um²).
+The floorplan check measures every gap against 10 um, and the lane channels against 8 um as well.
 
 The die is 256 um wider and 12.5 um taller than estimated, because the two-tap lane measured 139.27 by 87.21 um
 against the planned 105 by 66 um.
@@ -272,7 +270,9 @@ after the lane's clock tree. The delay chains ahead of the taps are set on place
 set again on the global routes. In ``shift`` the AO22 passes ``scan_clk`` to the same tree, which takes it at B1
 straight from its port. ``scan_clk`` reaches the lanes' pins on a binary tree of BUFx12 stages along the strip, and
 its lane taps carry delay chains set against the top's registers at the tree stage, on the global routes and on the
-extracted wires of the ECO stage, each lane counted with its own latency from ``scan_clk`` to its core side.
+extracted wires of the ECO stage, each lane counted with its own latency from ``scan_clk`` to its core side. The
+ECO stage's shift session estimates the tap nets that it edits until they are routed, so a last round repairs hold
+in ``shift`` once more on the ECO's routed wires.
 
 ====================================== ======== =========================================== ==================
 item                                   limit    arithmetic                                  estimate

@@ -208,9 +208,9 @@ request that is outstanding when ``rx_rst_n`` falls or is taken in the 10 ns aft
 rx cycles after the rise of a reset of at least 10 ns. The cases are generated for ``FFE_TAPS`` = 2, the built value.
 Acquisition of timing recovery from other starting phases was run in the model alone (runs/lane_ffe_taps.rst), not in a
 testbench. The lane's bench never drives an adaptation accumulator into its clamps (10 branches of ``rxeq_adaptation``),
-and never reaches the interpolator integrator's lower clamp, the register access state machine's default state, a
+and never reaches the register access state machine's default state, a
 restart that the sequencer takes outside a rate switch, or the reset synchronizers' test_mode bypass. These are the
-misses in the lane's coverage figure (``signoff run --only coverage``: 761 of 787 lines, 388 of 403 branches).
+misses in the lane's coverage figure (``signoff run --only coverage``: 773 of 797 lines, 408 of 422 branches).
 
 The rule for a request taken at E2 or E3 of a core reset rests on the request's FIFO pointer and the reset flag
 passing their two-stage synchronizers in the same cycle, as they do in zero-delay simulation. In silicon either may
