@@ -168,4 +168,11 @@ passed``). Flat timing passed every mode and corner (setup at least +30.7 ps, ho
 
 The top's sign-off run was stopped by the kernel for memory (``Out of memory: Killed process ... (python3)``, 9.2 GB)
 while it ran beside the own checks, after its slack check had passed (63 of 63 items, hold in shift included) and
-14 checks in all. It was run again alone on the same build.
+14 checks in all. It was run again alone on the same build. Run alone, it passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxeq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +47.7 ps and hold +19.0 ps over every mode and corner, 196.5 mW and the same DRC, LVS and routing results.
+Both levels pass their sign-off runs on runs 41 and 42, and every own check passes but the ``core_clk`` tree in shift.
