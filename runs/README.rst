@@ -59,7 +59,7 @@ run level what                           stage reached    WNS       TNS         
 38  top   trial: balance without SRAMs   global route     met       0           +20.2 ps  0        not run 113,132 um2 design
 39  top   make signoff, clean checkout   routed, ECO, GDS +52.3 ps  0           +14.2 ps  0        0       4,592.5 um2 cells
 40  top   scan_clk balance, make signoff routed, ECO, GDS +52.3 ps  0           +6.2 ps   0        0       4,573.0 um2 cells
-41  lane  RTL repairs, empty build      routed, GDS      +45.6 ps  0           +9.8 ps   0        0       6,765.7 um2 cells
+41  lane  RTL repairs, empty build       routed, GDS      +45.6 ps  0           +9.8 ps   0        0       6,765.7 um2 cells
 41  top   channels at most 10 um         routed, ECO, GDS +47.7 ps  0           -10.2 ps  0        0       4,556.4 um2 cells
 42  top   constraints after wires, hold  routed, ECO, GDS +47.7 ps  0           +19.0 ps  0        0       4,564.4 um2 cells
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
