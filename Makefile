@@ -532,7 +532,7 @@ $(VIEWS)/README.txt: $(LANE_HANDOFF) $(TOP_HANDOFF) $(call stamp,$(HANDOFF_SDC))
 # the whole run takes hours. with --record, signoff rewrites runs/signoff.csv, which must then be committed.
 SIGNOFF_RECORD ?= 1
 
-# own checks in five streams beside the top's sign-off run, the longest (flat timing, the rate-switch benches and the
+# own checks in five streams beside the lane's sign-off run, the longest (flat timing, the rate-switch benches and the
 # faults) in streams of their own
 SIGNOFF_STREAMS = "check-flat-timing" "check-clock-tree check-scan-shift" "check-rate-switch-top" \
 	"check-rate-switch $(filter-out check-flat-timing check-clock-tree check-scan-shift check-rate-switch%,$(OWN_CHECKS)) \

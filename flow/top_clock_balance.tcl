@@ -9,6 +9,15 @@ set block [ord::get_db_block]
 set balance_sram_lead 30.0
 set lane_internal [lane_latency [lindex $::env(MACRO_LIB_SS) 0] core_clk]
 
+# a net whose pins change loses its parasitics, so a spine stage that loses a chain buffer reads about 30 ps early
+# until they are read again. the routes' parasitics are read again after every pass, and the few nets that the
+# balance made, between buffers stacked on their tap, stay without.
+proc read_routes {} {
+  foreach scene {slow fast} {
+    read_spef -corner $scene -reduce $::env(LEVEL_DIR)/$::env(RESULT)_$scene.spef
+  }
+}
+
 set taps {}
 foreach inst [$block getInsts] {
   if {[regexp {^(core_clk_u_lane[0-9]+|core_clk_leaf[0-9]+|u_eyemap[0-9]+/u_sram/u_macro_clock)$} [$inst getName]]} {
@@ -67,26 +76,10 @@ foreach tap $taps {
   dict set tap_sinks $tap [tap_sinks $tap]
 }
 
-# an SRAM's clock buffer hangs below a register tap, whose chain it shares
-proc parent_tap {tap} {
-  set net [[[lindex [concat [chain $tap] [list $tap]] 0] findITerm A] getNet]
-  while 1 {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { error "no register tap above [$tap getName]" }
-    if {[regexp {^core_clk_leaf[0-9]+$} [$driver getName]]} { return $driver }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-set parents {}
-foreach tap $taps {
-  if {[string match u_eyemap* [$tap getName]]} { dict set parents $tap [parent_tap $tap] }
-}
+set srams {}
 set registers {}
 foreach tap $taps {
-  if {![dict exists $parents $tap]} { lappend registers $tap }
+  if {[string match u_eyemap* [$tap getName]]} { lappend srams $tap } else { lappend registers $tap }
 }
 
 # a tap's chain cut or lengthened to want buffers, the new ones on the tap
@@ -144,21 +137,19 @@ for {set pass 0} {$pass < 4} {incr pass} {
   foreach tap $taps {
     set arrival [tap_arrival $tap [dict get $tap_sinks $tap]]
     dict set arrivals $tap $arrival
-    dict set bare $tap [expr {$arrival - [llength [dict get $chains $tap]] * $step}]
+    dict set bare $tap [expr {$arrival - ([llength [dict get $chains $tap]] - 1) * $step}]
   }
 
-  # the register and lane taps set the target, and each SRAM is then set balance_sram_lead ahead of it after its
-  # register tap's change. in run 36 an SRAM's arrival less its own chain still held its register tap's chain and
-  # set the target, which left every tap three or more chain buffers (about 80 ps) late.
+  # the register and lane taps set the target, and the SRAMs are set balance_sram_lead ahead of it. every tap keeps
+  # at least one chain buffer, whose arrival is the bare one here. the first buffer also restores the slew of the
+  # long feed from the spine, so that a tap without it was only a few ps earlier, not a whole step.
   set target [tcl::mathfunc::max {*}[lmap tap $registers { dict get $bare $tap }]]
   set wants {}
   foreach tap $registers {
-    dict set wants $tap [expr {max(0, round(($target - [dict get $bare $tap]) / $step))}]
+    dict set wants $tap [expr {1 + max(0, round(($target - [dict get $bare $tap]) / $step))}]
   }
-  dict for {tap parent} $parents {
-    set moved [expr {([dict get $wants $parent] - [llength [dict get $chains $parent]]) * $step}]
-    set expected [expr {[dict get $bare $tap] + $moved}]
-    dict set wants $tap [expr {max(0, round(($target - $balance_sram_lead - $expected) / $step))}]
+  foreach tap $srams {
+    dict set wants $tap [expr {1 + max(0, round(($target - $balance_sram_lead - [dict get $bare $tap]) / $step))}]
   }
   puts [format "balance pass %d: %.1f ps a chain buffer, taps %.1f to %.1f ps, target %.1f ps" $pass $step \
     [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $target]
@@ -171,6 +162,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   puts "balance pass $pass: $removed chain buffers removed, $added added"
   if {!$removed && !$added} break
+  read_routes
 }
 
 foreach tap $taps {
@@ -216,12 +208,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set changed 0
   foreach tap $scan_taps {
     set chain [chain $tap]
-    set bare [expr {[scan_arrival $tap] - [llength $chain] * $step}]
-    set want [expr {max(0, round(($target - $bare) / $step))}]
+    set bare [expr {[scan_arrival $tap] - ([llength $chain] - 1) * $step}]
+    set want [expr {1 + max(0, round(($target - $bare) / $step))}]
     incr changed [expr {abs([set_chain $tap $chain $want])}]
   }
   puts [format "scan balance pass %d: registers at %.1f ps, %d chain buffers changed" $pass $target $changed]
   if {!$changed} break
+  read_routes
 }
 set target [scan_reference]
 puts [format "top registers from scan_clk %.1f ps" $target]

@@ -8,13 +8,14 @@ set block [ord::get_db_block]
 # The tree builder's H-tree over a die 15 times wider than tall put its branch points in the lane channels and
 # under the lanes, 16 buffers deep. core_clk runs instead on one spine along the strip north of the lanes, repeated
 # east and west of the test mux, and every leaf taps the spine stage nearest to it: one on each lane's pin and one on
-# each group of the top's registers. The builder makes only the local trees below the register leaves, and delay
-# chains ahead of the early leaves balance everything to the latest, the lanes counted with their own latency.
+# each group of the top's registers. Below a register leaf, one buffer drives each cluster of nearby registers, and
+# delay chains ahead of the early leaves balance everything to the latest, the lanes counted with their own latency.
 set_wire_rc -clock -layer M6
 set spine_buffer BUFx16f_ASAP7_75t_$vt
 set spine_step 100.0
-set leaf_width 100.0
-set leaf_sinks 250
+set leaf_width 80.0
+set leaf_sinks 150
+set cluster_sinks 24
 set sram_lead 30.0
 source flow/top_clock_procs.tcl
 
@@ -26,24 +27,33 @@ proc pin_y {iterm} {
   ord::dbu_to_microns [[$iterm getBBox] yCenter]
 }
 
-# register groups: halve a group at the middle of its width until it is narrow enough for one leaf, then at its
-# median across its longer side until it is light enough
-proc split_sinks {sinks} {
+# register groups: halve a group at the middle of its width until it is narrower than width, then at its median
+# across its longer side until it holds at most count sinks
+proc split_sinks {sinks width count} {
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set left [tcl::mathfunc::min {*}$xs]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - $left}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - $left}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width > $::leaf_width} {
-    set middle [expr {$left + $width / 2.0}]
+  if {$span > $width} {
+    set middle [expr {$left + $span / 2.0}]
     set west [lmap sink $sinks { expr {[lindex $sink 1] < $middle ? $sink : [continue]} }]
     set east [lmap sink $sinks { expr {[lindex $sink 1] >= $middle ? $sink : [continue]} }]
-    return [concat [split_sinks $west] [split_sinks $east]]
+    return [concat [split_sinks $west $width $count] [split_sinks $east $width $count]]
   }
-  if {[llength $sinks] <= $::leaf_sinks} { return [list $sinks] }
-  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  if {[llength $sinks] <= $count} { return [list $sinks] }
+  set sorted [lsort -real -index [expr {$span >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]
+  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $width $count] \
+    [split_sinks [lrange $sorted $half end] $width $count]
+}
+
+# the sink nearest a group's centre
+proc central_sink {sinks} {
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / [llength $sinks]}]
+  lindex [lsort -real -index 0 [lmap sink $sinks {
+    list [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}] [lindex $sink 1] [lindex $sink 2] }]] 0
 }
 
 # the spine stage nearest a tap at x
@@ -89,11 +99,7 @@ set strip_bottom [ord::dbu_to_microns $lane_top]
 set strip_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 lassign [lmap part {0.3 0.8} { expr {$strip_bottom + $part * ($strip_top - $strip_bottom)} }] spine_y scan_clk_y
 
-# the root stands under the core_clk port. placement leaves the test mux wherever its few nets pull it, which was
-# 324 um east of the port in one run and put three more spine stages on the west side.
 set mux [$block findInst u_core_clock_mux/u_mux]
-set mux_x [ord::dbu_to_microns [[[$block findBTerm core_clk] getBBox] xMin]]
-$mux setLocation [ord::microns_to_dbu $mux_x] [ord::microns_to_dbu $scan_clk_y]
 
 # SRAM clock pins leave the net before the trees and take a tap of their own after
 set srams {}
@@ -109,7 +115,7 @@ set sinks {}
 foreach iterm [$register_net getITerms] {
   if {![$iterm isOutputSignal]} { lappend sinks [list $iterm [pin_x $iterm] [pin_y $iterm]] }
 }
-set groups [split_sinks $sinks]
+set groups [split_sinks $sinks $leaf_width $leaf_sinks]
 
 # the lanes take core_clk behind the test mux as the registers do, and the port feeds the mux alone
 foreach lane $lanes {
@@ -118,9 +124,17 @@ foreach lane $lanes {
 }
 $mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_$vt]
 
+# the root stands in the middle of the taps' span, which is within 30 um of the core_clk port, so that both arms of
+# the spine take the same number of stages. placement leaves the test mux wherever its few nets pull it, which was
+# 324 um east of the port in one run and put three more spine stages on the west side.
+set xs [concat [lmap lane $lanes { pin_x [$lane findITerm core_clk] }] [lmap sink $sinks { lindex $sink 1 }]]
+set mux_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+$mux setLocation [ord::microns_to_dbu $mux_x] [ord::microns_to_dbu $scan_clk_y]
+puts [format "test mux at x = %.1f um, the core_clk port at x = %.1f um" $mux_x \
+  [ord::dbu_to_microns [[[$block findBTerm core_clk] getBBox] xCenter]]]
+
 # spine from the mux's output, stages about spine_step apart east and west, the last half a step short of the
 # outermost tap
-set xs [concat [lmap lane $lanes { pin_x [$lane findITerm core_clk] }] [lmap sink $sinks { lindex $sink 1 }]]
 set spine_net [add_net core_clk_spine_net]
 add_buffer core_clk_spine $spine_buffer $mux_x $spine_y $register_net $spine_net
 set spine_stages [list $mux_x $spine_net]
@@ -153,25 +167,32 @@ foreach lane $lanes {
   lappend lane_taps [list $tap $pin]
 }
 
-# a tap on each register group, on its sink nearest the group's centre
+# a tap on each register group, on its sink nearest the group's centre, and one buffer a cluster below it. the tree
+# builder put three or four buffer levels under such a tap, 65 to 90 ps, with up to 41 ps between its registers.
 set register_taps {}
 set index 0
 foreach group $groups {
   set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
-  set nearest [lindex [lsort -real -index 0 [lmap sink $group {
-    list [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}] [lindex $sink 1] [lindex $sink 2] }]] 0]
+  lassign [central_sink $group] -> tap_x tap_y
   set name core_clk_leaf$index
   set net [add_net ${name}_net]
-  set tap [add_buffer $name BUFx12f_ASAP7_75t_$vt [lindex $nearest 1] [lindex $nearest 2] [spine_feed $x] $net]
-  foreach sink $group {
-    [lindex $sink 0] disconnect
-    [lindex $sink 0] connect $net
+  set tap [add_buffer $name BUFx12f_ASAP7_75t_$vt $tap_x $tap_y [spine_feed $x] $net]
+  set clusters [split_sinks $group inf $cluster_sinks]
+  set cluster_index 0
+  foreach cluster $clusters {
+    lassign [central_sink $cluster] -> cluster_x cluster_y
+    set cluster_net [add_net ${name}_cluster${cluster_index}_net]
+    add_buffer ${name}_cluster$cluster_index BUFx8_ASAP7_75t_$vt $cluster_x $cluster_y $net $cluster_net
+    foreach sink $cluster {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $cluster_net
+    }
+    incr cluster_index
   }
   lappend register_taps [list $tap [lmap sink $group { sta_pin [lindex $sink 0] }]]
-  puts [format "%s: %d sinks, %.1f to %.1f um in x, at (%.1f, %.1f)" $name [llength $group] \
-    [tcl::mathfunc::min {*}[lmap sink $group { lindex $sink 1 }]] \
-    [tcl::mathfunc::max {*}[lmap sink $group { lindex $sink 1 }]] [lindex $nearest 1] [lindex $nearest 2]]
+  puts [format "%s: %d sinks in %d clusters, %.1f to %.1f um in x, at (%.1f, %.1f)" $name [llength $group] \
+    [llength $clusters] [tcl::mathfunc::min {*}[lmap sink $group { lindex $sink 1 }]] \
+    [tcl::mathfunc::max {*}[lmap sink $group { lindex $sink 1 }]] $tap_x $tap_y]
   incr index
 }
 
@@ -229,34 +250,17 @@ foreach leaf $tree_leaves {
 [$mux findITerm B1] disconnect
 [$mux findITerm B1] connect $scan_clk_net
 
-# local trees
-clock_tree_synthesis -clk_nets [lmap entry $register_taps { [[[lindex $entry 0] findITerm Y] getNet] getName }] \
-  -buf_list "BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt" -root_buf BUFx12_ASAP7_75t_$vt \
-  -sink_clustering_enable
-
-# SRAM clocks from the nearest register tap, each through a buffer of its own beside the macro
+# SRAM clocks, each a tap of its own on the nearest spine stage, through a buffer beside the macro
 # the macro wants about 50 ps of hold on every input. its clock is held sram_lead ahead of the registers that launch
 # into it, which trades skew against hold buffers on its 138 inputs.
 set sram_taps {}
 foreach clock_pin $srams {
   set sram_x [pin_x $clock_pin]
-  set sram_y [pin_y $clock_pin]
-  set best ""
-  set best_distance inf
-  foreach entry $register_taps {
-    set leaf [lindex $entry 0]
-    set distance [expr {abs([pin_x [$leaf findITerm Y]] - $sram_x) + abs([pin_y [$leaf findITerm Y]] - $sram_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
   set name [[$clock_pin getInst] getName]
   set net [add_net ${name}_clock_net]
-  set tap [add_buffer ${name}_clock BUFx4_ASAP7_75t_$vt $sram_x $sram_y [[$best findITerm Y] getNet] $net]
+  set tap [add_buffer ${name}_clock BUFx12f_ASAP7_75t_$vt $sram_x [pin_y $clock_pin] [spine_feed $sram_x] $net]
   $clock_pin connect $net
-  lappend sram_taps [list $tap [sta_pin $clock_pin] $best]
-  puts [format "%s/clk from %s, %.1f um away" $name [$best getName] $best_distance]
+  lappend sram_taps [list $tap [sta_pin $clock_pin]]
 }
 
 set chains [dict create]
@@ -264,8 +268,11 @@ foreach tap [lmap entry [concat $lane_taps $register_taps $sram_taps $scan_taps]
   dict set chains [$tap getName] {}
 }
 
-# balance: every tap to the latest, the lanes with their own latency. an SRAM follows its register tap's chain
-# and is brought to sram_lead ahead of the target.
+# the balance reads the built tree's delays and slews. with ideal clocks every buffer of the tree takes the ideal
+# slew, and the spine's far end read 204 ps where it reads 561 ps propagated.
+set_propagated_clock [all_clocks]
+
+# balance: every tap to the latest, the lanes with their own latency, and the SRAMs to sram_lead ahead of it
 set lane_view [lindex $::env(MACRO_LIB_SS) 0]
 set lane_internal [lane_latency $lane_view core_clk]
 puts [format "lane core_clk latency inside the lane %.1f ps" $lane_internal]
@@ -304,9 +311,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   dict for {tap latency} $found {
     dict set counts $tap [expr {int(($target - $latency) / $delay_step)}]
   }
-  foreach entry $sram_taps {
-    lassign $entry tap pin leaf
-    set latency [expr {[dict get $sram_found $tap] + [dict get $counts $leaf] * $delay_step}]
+  dict for {tap latency} $sram_found {
     dict set counts $tap [expr {int(($target - $sram_lead - $latency) / $delay_step)}]
   }
   set added 0

@@ -32,26 +32,26 @@ judge() {
   [[ $(tail -1 $logs/signoff-$level.log) == "SIGNOFF PASS"* ]]
 }
 
-# the lane's sign-off run goes beside the top's layout, which reads only the lane's final views. the top's sign-off
-# run waits for it, because its levels check reads the lane's verdict.
+# the lane's sign-off run goes beside the top's layout, which reads only the lane's final views, and the views and the
+# own checks beside the lane's sign-off run. the top's sign-off run comes last and alone, because its levels check
+# reads the lane's verdict, and beside the own checks the kernel stopped it for memory.
 names+=(lane)
 item lane make lane
 names+=(signoff-rxeq_lane)
 item signoff-rxeq_lane judge rxeq_lane $((cores / 2)) &
-lane_judge=$!
 names+=(top)
 item top make top
-wait $lane_judge
 
-# the views, the top's sign-off run and the own checks all read the final databases
-names+=(views signoff-rxeq_top)
+names+=(views)
 item views make views &
-item signoff-rxeq_top judge rxeq_top $cores &
 for stream in "$@"; do
   names+=($stream)
   (for target in $stream; do item $target make $target; done) &
 done
 wait
+
+names+=(signoff-rxeq_top)
+item signoff-rxeq_top judge rxeq_top $cores
 
 echo
 failed=0
