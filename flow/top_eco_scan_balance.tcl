@@ -29,8 +29,9 @@ proc scan_delay_buffers {tap} {
   }
 }
 
-# chain buffers wanted at each lane tap, against the middle of the top's flip-flops. a tap keeps at least one, as on
-# the global routes.
+# chain buffers wanted at each lane tap, against the middle of the top's flip-flops. unlike the core_clk taps on the
+# global routes, a lane tap can lose every buffer here: its chain stands on its leaf, fed from a BUFx12 close by, so
+# its first buffer is worth a whole step.
 proc scan_balance_plan {} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
@@ -57,7 +58,7 @@ proc scan_balance_plan {} {
   dict for {tap pin} $taps {
     set have [llength [scan_delay_buffers $tap]]
     set arrival [expr {[get_property [sta_pin $pin] arrival_max_rise] + $::lane_scan_internal}]
-    set want [expr {max(1, round(($target - $arrival) / $step) + $have)}]
+    set want [expr {max(0, round(($target - $arrival) / $step) + $have)}]
     puts [format "scan balance: %-36s %.1f ps with %d delay buffers, %d wanted" [$tap getName] $arrival $have $want]
     if {$want != $have} { dict set plan $tap $want }
   }
