@@ -59,21 +59,21 @@ read from run 28's final database.
 =========== ========================= ===== ===== ============================================== =====================
 edge        interface                 pins  layer order, west to east                          x of lane 0, um
 =========== ========================= ===== ===== ============================================== =====================
-south       AFE samples, lane N       224   M5    32 columns. Column k holds ``afe_sample[6k]``  126.876 to 186.828,
-                                                  to ``[6k+5]`` and then ``afe_margin[k]``,      201.276 to 261.228
+south       AFE samples, lane N       224   M5    32 columns. Column k holds ``afe_sample[6k]``  110.028 to 169.980,
+                                                  to ``[6k+5]`` and then ``afe_margin[k]``,      184.428 to 244.380
                                                   0.192 um apart. Columns stand 3.92 um apart,
                                                   0 to 15 west of the centre group and 16 to 31
                                                   east of it.
-south       AFE codes, clocks, lane N 20    M5    ``afe_interp_code[0]`` to ``[6]``,             192.588 to 196.236
+south       AFE codes, clocks, lane N 20    M5    ``afe_interp_code[0]`` to ``[6]``,             175.740 to 179.388
                                                   ``rx_clk_a``, ``rx_clk_b``,
                                                   ``afe_margin_phase[0]`` to ``[5]``,
                                                   ``afe_margin_offset[0]`` to ``[4]``, 0.192 um
                                                   apart
-north       decisions, lane N         64    M5    ``dec_data[2k]`` and ``dec_data[2k+1]`` over   127.356 to 186.348,
-                                                  column k                                       201.756 to 260.748
-north       lane N control            4     M5    ``rx_clk_out``, ``dec_valid``, ``rx_rst_n``,   194.028 to 194.796
+north       decisions, lane N         64    M5    ``dec_data[2k]`` and ``dec_data[2k+1]`` over   110.508 to 169.500,
+                                                  column k                                       184.908 to 243.900
+north       lane N control            4     M5    ``rx_clk_out``, ``dec_valid``, ``rx_rst_n``,   177.180 to 177.948
                                                   ``rate_sel``
-north       common                    177   M7    ``core_clk``, ``core_rst_n``,                  687.120 to 732.176
+north       common                    177   M7    ``core_clk``, ``core_rst_n``,                  670.288 to 715.344
                                                   ``mgmt_in_data[0]`` to ``[31]``,               (one group for the
                                                   ``mgmt_in_ready``, ``mgmt_in_valid``,          whole die)
                                                   ``mgmt_out_data[0]`` to ``[31]``,
@@ -81,7 +81,7 @@ north       common                    177   M7    ``core_clk``, ``core_rst_n``, 
                                                   ``scan_clk``, ``scan_en``, ``scan_in[0]`` to
                                                   ``[51]``, ``scan_out[0]`` to ``[51]``,
                                                   ``test_mode``, 0.256 um apart
-face        supply                    58    M9    29 VDD and 29 VSS straps (Power)
+face        supply                    56    M9    28 VDD and 28 VSS straps (Power)
 =========== ========================= ===== ===== ============================================== =====================
 
 Each lane thus has 244 pins on the south edge and 68 on the north edge. The M5 pins are 0.024 um wide and the M7 pins
@@ -134,10 +134,10 @@ rx skew, each mode                                      80 ps   14.3 ps         
 ``laneN_rx_clk_out`` after ``laneN_rx_clk_b``, func_b           279.8 to 287.2 ps    142.8 to 146.4 ps 36, flat
 ``core_clk``, mean arrival at the management registers          602.6 ps             385.1 ps          28
 ``core_clk`` port skew at the management registers      100 ps  156.0 ps             55.6 ps           28
-``core_clk`` insertion, flat                            600 ps  592.1 ps, and        not measured      42, flat
-                                                                610.0 ps in shift
-``core_clk`` skew, flat                                 100 ps  96.2 ps, and         not measured      42, flat
-                                                                100.3 ps in shift
+``core_clk`` insertion, flat                            600 ps  590.2 ps, and        not measured      43, flat
+                                                                592.4 ps in shift
+``core_clk`` skew, flat                                 100 ps  69.7 ps, and         not measured      43, flat
+                                                                79.8 ps in shift
 ======================================================= ======= ==================== ================= ========
 
 The rx figures are the clock tree check's on the routed lane of run 24. Run 27 rebuilt that lane with the same
@@ -149,27 +149,31 @@ arrival less that mean. At SS the latest was ``u_encoder/source_ready[4]`` at 75
 and at TT the port skew was 93.0 ps, which passed. Run 33's sign-off run passes the port skew check, and its record
 gives no figure for it.
 
-The flat ``core_clk`` figures are the clock tree check's on run 42 with run 41's lane, at SS with derates, over the
+The flat ``core_clk`` figures are the clock tree check's on run 43 with run 41's lane, at SS with derates, over the
 top's flip-flops, its eight SRAM clock pins and the ``core_clk`` registers of each lane (6,020 sinks). In ``func_a``
-and ``func_b`` (the same trees) the SRAM clock pins arrive from 510.8 to 556.4 ps, the top's 3,860 flip-flops from
-495.9 to 592.1 ps and the lanes' 2,152 registers from 503.8 to 551.3 ps. In ``shift`` the SRAM clock pins take
-``scan_clk`` from 524.6 to 570.3 ps, the top's flip-flops from 509.7 to 605.9 ps and the lanes' registers from 568.8
-to 610.0 ps, which misses both limits.
+and ``func_b`` (the same trees) the SRAM clock pins arrive from 520.5 to 535.7 ps, the top's 3,860 flip-flops from
+531.4 to 564.2 ps and the lanes' 2,152 registers from 539.5 to 590.2 ps. In ``shift`` the SRAM clock pins take
+``scan_clk`` from 512.6 to 527.8 ps, the top's flip-flops from 523.4 to 556.3 ps and the lanes' registers from 554.3
+to 592.4 ps. A lane's registers take their clock 15 to 23 ps later in the flat design than its view's clock tree paths
+give, so the lanes, which the tree is balanced on through their views, are the latest sinks in every mode.
 
-The ``core_clk`` pin is at the north centre (x = 687.12 um) and feeds the AO22 test mux (``u_core_clock_mux/u_mux``)
-alone. The flow moves the mux under the pin, and the mux's output drives a spine of BUFx16f stages about 100 um apart,
-east and west of the mux along the strip north of the lanes. Every leaf takes the spine stage nearest to it through a
-tap buffer of its own: one on each lane's ``core_clk`` pin and one on each group of the top's registers, below which
-the tree builder makes a local tree. Each SRAM's clock pin has its own buffer, fed from the nearest register tap.
-Delay chains ahead of the early taps bring every tap to the latest, the lanes counted with their own ``core_clk``
-latency and the SRAMs 30 ps ahead of the registers. The chains are set at the tree stage on placement estimates and
-set again on the global routes, where the register and lane taps alone set the target and ``scan_clk``'s lane taps
-are balanced again against the registers behind the mux. The spine nets keep twice the default spacing at the
-default width. In ``shift`` the mux passes ``scan_clk``, which reaches its B1 straight from the port, to the same
-trees, and ``scan_clk`` reaches the lanes' pins on a binary tree of its own along the strip. Each lane is counted
-there with its own latency from ``scan_clk`` to its core side, which is 33 ps longer than from ``core_clk`` because
-the lane's ``scan_clk`` net also runs to the switch at its south edge. The ECO stage sets the lanes' ``scan_clk``
-chains once more on the extracted wires, centred on the top's flip-flops.
+The ``core_clk`` pin is at the north centre (x = 670.3 um) and feeds the AO22 test mux (``u_core_clock_mux/u_mux``)
+alone. The flow places the mux in the middle of the span of the tree's taps, 24 um east of the pin, so that the spine
+has six stages each way. The mux's output drives a spine of BUFx16f stages about 105 um apart, east and west of the
+mux along the strip north of the lanes. Every leaf takes the spine stage nearest to it through a tap buffer of its own:
+one on each lane's ``core_clk`` pin, one on each SRAM's clock pin and one on each group of the top's registers (at
+most 150 registers within 80 um). Below a register tap, one BUFx8 drives each cluster of at most 24 nearby registers.
+Delay chains of BUFx4 ahead of the taps bring every tap to the latest, the lanes counted with their own ``core_clk``
+latency and the SRAMs 30 ps ahead of the registers. Every tap keeps at least one chain buffer, because the first
+buffer also restores the slew of the feed from the spine. The chains are set at the tree stage on placement estimates
+and set again on the global routes, whose parasitics are read again after every pass of the balance. There the
+register and lane taps alone set the target, and ``scan_clk``'s lane taps are balanced again against the registers
+behind the mux. The spine nets keep twice the default spacing at the default width. In ``shift`` the mux passes
+``scan_clk``, which reaches its B1 straight from the port, to the same trees, and ``scan_clk`` reaches the lanes' pins
+on a binary tree of its own along the strip. Each lane is counted there with its own latency from ``scan_clk`` to its
+core side, which is 33 ps longer than from ``core_clk`` because the lane's ``scan_clk`` net also runs to the switch at
+its south edge. The ECO stage sets the lanes' ``scan_clk`` chains once more on the extracted wires, centred on the
+top's flip-flops.
 
 Runs 33, 36 and 40 were built with every one of these steps, and sign-off's routing and LVS checks find their layouts
 clean. Run 28, whose figures are kept above where the later records give none, was built before three of them. Its mux stood where

@@ -262,17 +262,18 @@ tree that is balanced to the decision registers, so its edge at the lane's pin s
 registers. Its pin is in the middle of the decision row. In ``shift``, ``scan_clk`` reaches the same tree through the
 AO222.
 
-``core_clk`` enters in the middle of the north edge and passes the AO22 test mux, which the tree stage places under
-the port. At the top, the ``core_clk`` trunk is a spine of BUFx16f stages about 100 um apart along the strip north of
-the lanes, routed at the default width with twice the default spacing. Each lane pin and each group of the top's
-registers taps the nearest stage, and the trunk is balanced to the lanes' ``core_clk`` pin latency, which is measured
-after the lane's clock tree. The delay chains ahead of the taps are set on placement estimates at the tree stage and
-set again on the global routes. In ``shift`` the AO22 passes ``scan_clk`` to the same tree, which takes it at B1
-straight from its port. ``scan_clk`` reaches the lanes' pins on a binary tree of BUFx12 stages along the strip, and
-its lane taps carry delay chains set against the top's registers at the tree stage, on the global routes and on the
-extracted wires of the ECO stage, each lane counted with its own latency from ``scan_clk`` to its core side. The
-ECO stage's shift session estimates the tap nets that it edits until they are routed, so a last round repairs hold
-in ``shift`` once more on the ECO's routed wires.
+``core_clk`` enters in the middle of the north edge and passes the AO22 test mux, which the tree stage places in the
+middle of the span of the tree's taps, next to the port. At the top, the ``core_clk`` trunk is a spine of BUFx16f
+stages about 105 um apart along the strip north of the lanes, six each way, routed at the default width with twice the
+default spacing. Each lane pin, each SRAM clock pin and each group of the top's registers taps the nearest stage, and
+each group's tap drives one BUFx8 for every cluster of up to 24 registers. The trunk is balanced to the lanes'
+``core_clk`` pin latency, which is measured after the lane's clock tree. The delay chains ahead of the taps are set on
+placement estimates at the tree stage and set again on the global routes. In ``shift`` the AO22 passes ``scan_clk`` to
+the same tree, which takes it at B1 straight from its port. ``scan_clk`` reaches the lanes' pins on a binary tree of
+BUFx12 stages along the strip, and its lane taps carry delay chains set against the top's registers at the tree stage,
+on the global routes and on the extracted wires of the ECO stage, each lane counted with its own latency from
+``scan_clk`` to its core side. The ECO stage's shift session estimates the tap nets that it edits until they are
+routed, so a last round repairs hold in ``shift`` once more on the ECO's routed wires.
 
 ====================================== ======== =========================================== ==================
 item                                   limit    arithmetic                                  estimate

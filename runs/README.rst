@@ -13,7 +13,7 @@ router's violation count at its last pass read. Run 28's and run 33's figures ar
 extracted wires in func_a (hold at FF), with the router's count after the ECO stage, run 32 was stopped in its
 second global-route session, run 34's are its global route's with the router's count after its route stage, run 35's are its final stage's on
 extracted wires in func_a (hold at FF) with the router's count after its ECO stage, and run 30's DRC count is the router's after its
-route stage. Run 19's DRC count is the router's, which sign-off's routing check repeats. Run 37 stopped at the tree stage, and run 38's figures are its global-route stage's, as run 18's are, and those of runs 39 to 42 are their sign-off runs'. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
+route stage. Run 19's DRC count is the router's, which sign-off's routing check repeats. Run 37 stopped at the tree stage, and run 38's figures are its global-route stage's, as run 18's are, and those of runs 39 to 43 are their sign-off runs'. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
 estimates.
 
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
@@ -62,6 +62,7 @@ run level what                           stage reached    WNS       TNS         
 41  lane  RTL repairs, empty build       routed, GDS      +45.6 ps  0           +9.8 ps   0        0       6,765.7 um2 cells
 41  top   channels at most 10 um         routed, ECO, GDS +47.7 ps  0           -10.2 ps  0        0       4,556.4 um2 cells
 42  top   constraints after wires, hold  routed, ECO, GDS +47.7 ps  0           +19.0 ps  0        0       4,564.4 um2 cells
+43  top   cluster buffers, balance fixes routed, ECO, GDS +47.7 ps  0           +18.0 ps  0        0       4,437.3 um2 cells
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
 
 Release 1.0 is commit 61f260b: run 35's lane and run 36's top, whose ``signoff run --release`` passed at both levels
@@ -117,6 +118,9 @@ Records:
 * ``lane_repairs_channels.rst`` (runs 41 and 42): four faults of the lane's RTL mended with their testbench cases,
   shift timed through the lane's clock gates, the top's channels beside the SRAMs at most 10 um, the ECO stage's
   constraints read after the extracted wires and a last hold round in shift.
+* ``top_core_clock_tree.rst`` (run 43): the core_clk tree's balance traced on run 42, cluster buffers under the register
+  taps, SRAM taps on the spine, the balance's parasitics read again after every pass, and the lanes' scan_clk taps in
+  the ECO stage.
 * ``lane_shift_gated_hops.rst``: shift timing through the lane's clock gates, with ``scan_en`` held at the scan
   flip-flops' SE pins, the hops of the gated registers at the tree stage of the CI lane, and the CI check without
   its waiver.

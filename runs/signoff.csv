@@ -20,16 +20,16 @@ rxeq_top,bench_latency_cycles,8
 rxeq_top,bench_mode_a_gbps,64
 rxeq_top,bench_mode_b_gbps,16
 rxeq_top,bench_symbols_per_cycle,32
-rxeq_top,cell_area_um2,4564.44
+rxeq_top,cell_area_um2,4437.26
 rxeq_top,core_area_um2,141566
 rxeq_top,die_area_um2,144780
 rxeq_top,excepted_endpoints,329
 rxeq_top,exceptions,34
-rxeq_top,hold_slack_ns,0.019045
+rxeq_top,hold_slack_ns,0.017968
 rxeq_top,max_delays_ns,7.05
 rxeq_top,period_ns,2
-rxeq_top,power_mw,196.467
+rxeq_top,power_mw,195.266
 rxeq_top,setup_slack_ns,0.047671
 rxeq_top,synth_cells,23126
 rxeq_top,timed_endpoints,34635
-rxeq_top,wire_length_um,619089
+rxeq_top,wire_length_um,615619

@@ -15,36 +15,38 @@ horizontal bars are the M6 power straps between the bands left to the top's rout
 
 ## Targets and results
 
-Figures come from runs 41 and 42 (runs/lane_repairs_channels.rst). Run 41 built both levels from an empty build
-folder with `make lane` and `make signoff` at commit 75c816e, whose lane and top sources are those of commit a38b911
-but for the top's ECO stage, and whose top sign-off run read the bump points of commit 0a0400c. Run 42 is `make
-signoff` at commit a38b911 over run 41's build, which rebuilt the top from its ECO stage. The top's figures rest on
-the lane's Liberty views and the SRAM's typical-only Liberty, and are estimates where they depend on either.
+Figures come from runs 41 and 43 (runs/lane_repairs_channels.rst, runs/top_core_clock_tree.rst). Run 41 built the
+lane from an empty build folder with `make lane` and `make signoff` at commit 75c816e, whose lane sources are those
+of the present commit. Run 43 rebuilt the top from its clock tree stage at commit e0c98fb and from its ECO stage at
+commit c5ad13b (`make` with NUM_CORES = 8 and ROUTE_CORES = 12, over run 42's placement, whose sources are
+unchanged), and `make signoff` at commit c5ad13b judged both levels and ran every own check on that build. The top's
+figures rest on the lane's Liberty views and the SRAM's typical-only Liberty, and are estimates where they depend on
+either.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 32 symbols/cycle, 64 Gb/s (A), 16 Gb/s (B) | 32, 64.0, 16.0 at both levels | lane and top workload runs |
 | latency, sample to decision | at most 10 rx cycles | 8 | lane and top workload runs |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (run 41, after the bench repair, and again in run 42) | runs/signoff.csv, lane_repairs_channels.rst |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (run 41, after the bench repair, and again in runs 42 and 43) | runs/signoff.csv, lane_repairs_channels.rst |
 | lane setup and hold slack | at least 0 | setup +45.6 ps (func_a, SS), hold +9.8 ps (shift, FF), worst over every mode and corner, the hops of the registers behind the clock gates included | runs/signoff.csv |
 | shift scan hops of the lane's gated registers | at least 0 | into and out of the 112 registers behind the clock gates: setup +9,448.8 ps (SS), hold +10.6 ps (FF), on the routed lane without derates (run 41) | lane_repairs_channels.rst |
 | rx insertion, lane pin through the switch | at most 350 ps | 262.7 ps (func_a), 263.1 ps (func_b), 284.7 ps (shift), SS with derates (run 41) | check-clock-tree |
 | rx skew, each mode | at most 80 ps | 15.3 ps in each mode (run 41) | check-clock-tree |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 42, run alone on the same build after the first run was stopped for memory) | lane_repairs_channels.rst, runs/signoff.csv |
-| top setup and hold slack | at least 0 | setup +47.7 ps, hold +19.0 ps, worst over every mode and corner (run 42); run 41 missed hold in shift at FF by 10.2 ps | runs/signoff.csv |
-| flat timing, top with eight lanes | at least 0 | run 42: every mode passes at SS and FF (setup at least +30.7 ps, hold at least +9.8 ps); run 41 missed shift at FF by 5.3 ps | lane_repairs_channels.rst |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | run 42 at SS with derates: 592.1 ps and 96.2 ps (func_a and func_b); shift misses with 610.0 ps and 100.3 ps | lane_repairs_channels.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 43) | top_core_clock_tree.rst, runs/signoff.csv |
+| top setup and hold slack | at least 0 | setup +47.7 ps, hold +18.0 ps, worst over every mode and corner (run 43) | runs/signoff.csv |
+| flat timing, top with eight lanes | at least 0 | every mode passes at SS and FF: setup at least +30.3 ps (func_a, SS), hold at least +9.7 ps (shift, FF) (run 43) | top_core_clock_tree.rst |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | at SS with derates: 590.2 ps and 69.7 ps (func_a and func_b), 592.4 ps and 79.8 ps (shift) (run 43); the latest sinks are lane registers in every mode | top_core_clock_tree.rst |
 | lane size | about 28,000 cells | 49,340 cells at synthesis (FFE_TAPS = 2), 52,733 routed (run 41) | lane_ffe_taps.rst, runs/signoff.csv |
-| top size | about 16,000 cells | 23,126 at synthesis, 37,254 routed (4,564.4 um2) (run 42) | runs/signoff.csv |
+| top size | about 16,000 cells | 23,126 at synthesis, 36,447 routed (4,437.3 um2) (run 43) | runs/signoff.csv |
 | lane outline | 1.6:1, long edge south, 54% start | 139.27 x 87.21 um (12,145 um2), 53.9% start | lane_outline_fixed.rst |
 | top die, channels | channels at most 10 um | 1,385.59 x 104.49 um (144,780 um2); 9.936 um between SRAMs, 9.800 and 9.774 um from each SRAM group to its end lane, 8.046 um between lanes | doc/physical.rst, check_floorplan_bad_input.rst |
 | SLVT share | at most 28% of cells | 0% at both levels (LVT only) | check-slvt |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.235% (VDD) and 0.217% (VSS) (run 24, whose grid run 41 keeps); top 1.56% (VDD) and 1.51% (VSS) with the lanes' power counted, 196.5 mW in all (run 41) | runs/signoff.csv |
-| rate switch, narrowest pulse | at least 450 ps | at the switch's output in each lane inside the top, with each lane's delays from the flat design, 488 ps (SS) and 493 ps (FF) (run 41), and the lane bench passes in u_lane0 and u_lane7; 487 ps (SS) and 494 ps (FF) in the lane bench on run 27's routed netlist | checks_rate_switch.rst, checks_rate_switch_top.rst |
-| rate switch, decisions match again | within 2,000 cycles | from word 0 of the new mode, by edge F+15, in u_lane0 and u_lane7 inside the top at SS and FF (run 41) | checks_rate_switch_top.rst |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.235% (VDD) and 0.217% (VSS) (run 24, whose grid run 41 keeps); top 1.56% (VDD) and 1.51% (VSS) with the lanes' power counted, 195.3 mW in all (run 43) | runs/signoff.csv |
+| rate switch, narrowest pulse | at least 450 ps | at the switch's output in each lane inside the top, with each lane's delays from the flat design, 488 ps (SS) and 493 ps (FF) (run 43), and the lane bench passes in u_lane0 and u_lane7; 487 ps (SS) and 494 ps (FF) in the lane bench on run 27's routed netlist | checks_rate_switch.rst, checks_rate_switch_top.rst |
+| rate switch, decisions match again | within 2,000 cycles | from word 0 of the new mode, by edge F+15, in u_lane0 and u_lane7 inside the top at SS and FF (run 43) | checks_rate_switch_top.rst |
 | coverage, lines and branches | at least 90% | lane 97.0% and 96.7%; top's own modules 100% | signoff coverage |
-| scan chains | lane six, top four, at most 1,000 each | lane 796 to 805 (run 41), each through one lockup latch from its rx to its core_clk flip-flops; the die's 52 chains shift through in 1,093 cycles (run 41) | check-scan-shift |
-| DRC, LVS | no error beyond a stock block's | lane (run 41) and top (run 41): sign-off's DRC and LVS pass, the router's count 0 | runs/signoff.csv |
+| scan chains | lane six, top four, at most 1,000 each | lane 796 to 805 (run 41), each through one lockup latch from its rx to its core_clk flip-flops; the die's 52 chains shift through in 1,093 cycles (run 43) | check-scan-shift |
+| DRC, LVS | no error beyond a stock block's | lane (run 41) and top (run 43): sign-off's DRC and LVS pass, the router's count 0 | runs/signoff.csv |
 
 ## Status
 
@@ -63,28 +65,24 @@ Closed:
   lanes' clock gates pass `scan_clk` and the scan hops of the registers behind them are timed and repaired;
 * the top floorplan: every gap between macros in the row is at most 10 um, and the floorplan check measures all
   fifteen;
-* the lane: run 41 passes its sign-off run (SIGNOFF PASS, recorded) and its own checks (scan shift through six
-  chains, rx tree in every mode, SLVT, the rate switch inside the top);
-* the top's layout: run 42 is routed, repaired by its ECO stage and a last hold round in shift, routed again with
-  no router fault and streamed, and its sign-off run passes (SIGNOFF PASS, 29 checks, recorded); flat timing of the top with all eight lanes passes every mode at SS and FF, as do
-  the scan shift of the die's 52 chains, the rate switch in every lane, the four-state reset run and the SLVT share;
-* the hand-off views (`make views`) of run 41's lane and run 42's top.
+* the lane: run 41 passes its sign-off run (SIGNOFF PASS, recorded, and again in run 43) and its own checks (scan
+  shift through six chains, rx tree in every mode, SLVT, the rate switch inside the top);
+* the top's layout: run 43 is routed, repaired by its ECO stage and a last hold round in shift, routed again with no
+  router fault and streamed, and its sign-off run passes (SIGNOFF PASS, 29 checks, recorded); flat timing of the top
+  with all eight lanes passes every mode at SS and FF, as do the core_clk tree in func_a, func_b and shift, the scan
+  shift of the die's 52 chains, the rate switch in every lane, the four-state reset run and the SLVT share;
+* the hand-off views (`make views`) of run 41's lane and run 43's top.
 
-Open, listed in `signoff/pending` with its figure:
+Nothing is open: `signoff/pending` is empty. Run 43 (`make signoff` at commit c5ad13b) ended with `signoff: 16
+passed, 0 failed`, with `SIGNOFF PASS rxeq_lane: 27 passed` and `SIGNOFF PASS rxeq_top: 29 passed; not applicable:
+frozen, antenna, rebuilt, faults, record`. The design is signed off on that run. The core_clk tree's closest margin is
+the insertion in shift, 7.6 ps under its limit, and its latest sinks in every mode are lane registers, which take
+their clock 15 to 23 ps later in the flat design than the lane's view gives the tree's balance
+(runs/top_core_clock_tree.rst).
 
-* the core_clk tree in shift on run 42: 610.0 ps insertion and 100.3 ps skew against 600 ps and 100 ps. The top's own
-  flip-flops take scan_clk from 509.7 to 605.9 ps, so its tree alone misses the insertion limit, and the lanes' core
-  registers (568.8 to 610.0 ps) stand about 20 ps later than the ECO stage's scan_clk balance aimed, because it
-  balances on estimates of the tap nets that it edits. func_a and func_b pass (592.1 ps, 96.2 ps). Run 40's top, on
-  the wider floorplan whose SRAM channels missed the 10 um limit, met both limits in every mode.
+![Routed top of run 43, signal metal](runs/top_layout.png)
 
-![Routed top of run 42, signal metal](runs/top_layout.png)
-
-The routed top of run 42 (1,385.59 x 104.49 um), M5 to M7, drawn by `make top-layout-picture` from its GDS.
-
-Run 42 (`make signoff` at commit a38b911) ended with `signoff: 14 passed, 2 failed`: the core_clk tree in shift,
-and the top's sign-off run, which the kernel stopped for memory beside the own checks after its slack check had
-passed. Run alone on the same build, the top's sign-off run gave `SIGNOFF PASS rxeq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`. The design is not signed off as a whole while the core_clk tree misses in shift.
+The routed top of run 43 (1,385.59 x 104.49 um), M5 to M7, drawn by `make top-layout-picture` from its GDS.
 
 ## Release 1.0
 
@@ -117,7 +115,7 @@ checks, the top's synthesis with the lane as a black box, and `signoff run --ear
 | `make lane-ci` | the lane through global placement and scan stitching, with the constraint and floorplan checks of CI |
 | `make check-*` | the project's own checks (doc/verification.rst) |
 | `make views` | copies the hand-off views of both levels (GDS, lane LEF and Liberty, netlists, SPEF, SDC of each mode) into build/views/, with a README.txt naming each file's source |
-| `make signoff` | builds both levels to GDS and their views, runs `signoff` at the lane beside the top's layout and at the top beside every own check with its faults (in four streams), and prints one PASS or FAIL line for each, with each item's output in build/signoff_all/ |
+| `make signoff` | builds both levels to GDS and their views, runs `signoff` at the lane beside the top's layout, every own check with its faults (in five streams) beside the lane's sign-off run, and `signoff` at the top last and alone, and prints one PASS or FAIL line for each, with each item's output in build/signoff_all/ |
 | `python3 model/gen_cases.py` | regenerates the lane cases in tests/cases/ from the reference model |
 
 `make signoff` takes several hours and is not part of CI. It passes `--record` to `signoff`, so runs/signoff.csv
