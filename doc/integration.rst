@@ -7,12 +7,10 @@ eight hardened lanes (``rxeq_lane``) in a row along its south edge, the manageme
 to the lanes and eight eye-map engines, each with one ``fakeram_256x128``. The die is 1,385.59 by 104.49 um
 (144,780 um²) and the lane 139.27 by 87.21 um.
 
-The lane of run 41 passes its own sign-off run, recorded in the sign-off record. The top of run 42, built on run
-41's lane, passes the slack check of its sign-off run and the project's flat timing check in every mode at SS and
-FF, and its ``core_clk`` tree check fails in ``shift`` (run record *Lane repairs, gated scan hops and SRAM
-channels*), so the block as a whole is not signed off. The sign-off pending list gives that open item with its
-figure. Figures in these notes that name no run come from runs 41 and 42. A figure that names an earlier run was not
-read again on runs 41 and 42, whose lane RTL, shift constraints, top floorplan and ECO stage differ from that run's.
+The block is signed off. The lane of run 41 and the top of run 43, built on it, pass their sign-off runs and every
+check of the project's own, as the sign-off record gives them. Figures in these notes that name no run are read from
+run 41's lane and run 43's top. A figure that names an earlier run was not read again on runs 41 and 43, whose lane
+RTL, shift constraints, top floorplan, ``core_clk`` tree and ECO stage differ from that run's.
 
 Views
 -----
@@ -52,9 +50,9 @@ Pin map
 -------
 
 The top is placed unrotated (R0) with its south edge toward the AFE. Every signal pin lies on the south or north edge
-and is 0.096 um deep. Lane N's origin is at (124.416 + 147.312 N, 4.0) um, and each of its pins at the top stands on
+and is 0.096 um deep. Lane N's origin is at (107.568 + 147.312 N, 4.0) um, and each of its pins at the top stands on
 the x of the lane pin that it feeds, so lane N's pins are those of lane 0 moved east by 147.312 N um. The figures are
-read from run 28's final database.
+read from run 43's final database.
 
 =========== ========================= ===== ===== ============================================== =====================
 edge        interface                 pins  layer order, west to east                          x of lane 0, um
@@ -175,13 +173,14 @@ core side, which is 33 ps longer than from ``core_clk`` because the lane's ``sca
 its south edge. The ECO stage sets the lanes' ``scan_clk`` chains once more on the extracted wires, centred on the
 top's flip-flops.
 
-Runs 33, 36 and 40 were built with every one of these steps, and sign-off's routing and LVS checks find their layouts
-clean. Run 28, whose figures are kept above where the later records give none, was built before three of them. Its mux stood where
-placement left it, at x = 750.6 um, 63.5 um east of the pin, and its spine had seven stages west of the mux and six
-east of it, feeding 30 register taps. Its delay chains were set on placement estimates alone, and its spine nets were
-drawn at twice the default width on M6 and M7, which the kit's rules forbid. Three of them
-(``core_clk_spine_west3_net``, ``core_clk_spine_west7_net`` and ``core_clk_spine_east6_net``) are left open in its
-layout, as sign-off's routing and LVS checks report, and its final SPEF holds only partial parasitics for them.
+Run 43 was built with every one of these steps, and sign-off's routing and LVS checks find its layout clean. Run 28,
+whose figures at the management registers are kept above because no later record gives them, was built with an earlier
+form of the tree. Its mux stood where placement left it, at x = 750.6 um, 63.5 um east of the pin, and its spine had
+seven stages west of the mux and six east of it, feeding 30 register taps. Its delay chains were set on placement
+estimates alone, and its spine nets were drawn at twice the default width on M6 and M7, which the kit's rules forbid.
+Three of them (``core_clk_spine_west3_net``, ``core_clk_spine_west7_net`` and ``core_clk_spine_east6_net``) are left
+open in its layout, as sign-off's routing and LVS checks report, and its final SPEF holds only partial parasitics for
+them.
 
 Forwarded clock and decisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,8 +331,8 @@ interface and restarts adaptation.
 Power
 -----
 
-The supply pins are the top's M9 straps, 1.6 um wide and running the die's height (y = 1.071 to 103.419 um), 29 for
-each rail at a 50 um pitch: VDD centred at x = 14.28 + 50 k um and VSS at x = 11.08 + 50 k um, k = 0 to 28 (run 28's
+The supply pins are the top's M9 straps, 1.6 um wide and running the die's height (y = 1.071 to 103.419 um), 28 for
+each rail at a 50 um pitch: VDD centred at x = 14.28 + 50 k um and VSS at x = 11.08 + 50 k um, k = 0 to 27 (run 43's
 final database). The die top meets every strap of each rail with its bumps.
 
 The static drop of runs 33 and 36 was taken with each rail fed at the 174 points of the sign-off configuration, on every M9
