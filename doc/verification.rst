@@ -115,7 +115,21 @@ check-slvt             SLVT share of a netlist's cells
 check-clock-tree       rx insertion and skew per mode in the lane, core_clk insertion and skew flat across the top
 check-flat-timing      flat timing of the top with all eight lanes, every mode and corner
 check-floorplan        outline, utilization, pin sides, the M6 bands, macro orientation, every gap in the top's macro row
+check-acquisition      the lane RTL in a closed loop from preset phase 64 (Verilator): no wrong symbol in the last
+                       8,000 of 16,000 cycles after a restart, on each channel of ``tests/cases/acquisition_runs.txt``
 ====================== ===================================================================================================
+
+The acquisition testbench generates its own channel for each rx word. Sample j of the stream is
+``clip(round(7 * sum of a(i) * p(j - i + tau) + dc + n(j)), -32, 31)``, where a(i) is a uniformly random PAM4 or NRZ
+symbol (levels -3 to +3), n(j) Gaussian noise of 0.5 LSB rms, and ``p(t) = r(t) + pre*r(t+1) + post1*r(t-1) +
+post2*r(t-2)`` with r the raised-cosine pulse of roll-off 0.5. The sampling offset is ``tau = (u - 83.2) / 128`` UI.
+u follows ``afe_interp_code`` the short way round, as the code stood in the cycle before the word is driven, and
+starts at the code loaded by the restart, so a wrap of the code slips or repeats a symbol. Each word is compared
+with the sent symbols at the best of seven alignments (-3 to +3 symbols), and its decisions are taken from the port 8
+cycles after capture. The testbench fails a run unless ``dec_valid`` rises exactly 15 edges after it falls at the
+restart. The run list covers every mode A channel with ``pre`` 0.05 or 0.10, ``post1`` 0.25, 0.30 or 0.35, ``post2``
+0.08 and ``dc`` of 1.0, 1.5 or 2.0 LSB of either sign, four NRZ runs, and five further mode A starts from which a lane
+built with ``FFE_TAPS`` = 3 runs away to ``c_pre`` -16 and ``c_post`` +15.
 
 The gate-level rate_switch run of ``check-rate-switch`` takes its delays from the SDF that the check's timing session
 writes at each corner. The testbench then changes the AFE inputs as ``rx_clk_out`` rises and fails any word that

@@ -17,10 +17,10 @@ TOP_CHAINS ?= $(TOP)/scan_chains.txt
 	check-clock-tree-lane check-clock-tree-top check-flat-timing check-faults check-reset-x-fault \
 	check-scan-shift-fault check-rate-switch-fault check-rate-switch-lane-fault check-slvt-fault check-clock-tree-fault \
 	check-flat-timing-fault check-reset-bypass check-reset-bypass-fault check-rate-switch-top \
-	check-rate-switch-top-fault
+	check-rate-switch-top-fault check-acquisition
 
 OWN_CHECKS := check-reset-x check-scan-shift check-rate-switch check-rate-switch-top check-slvt check-clock-tree \
-	check-flat-timing check-reset-bypass
+	check-flat-timing check-reset-bypass check-acquisition
 
 checks: $(OWN_CHECKS)
 
@@ -100,6 +100,10 @@ check-reset-bypass:
 	else \
 		fail "sby ended $${verdict:-without a verdict} (code $$code), $(RESET_BYPASS_WORK).log"; \
 	fi
+
+# closed-loop acquisition of the lane RTL from preset phase 64, on the channels of tests/cases/acquisition_runs.txt
+check-acquisition:
+	NUM_CORES=$(CHECK_THREADS) scripts/check_acquisition.sh
 
 # each check on a damaged copy of its input, which it must fail
 check-faults: $(addsuffix -fault,$(OWN_CHECKS)) check-rate-switch-lane-fault
