@@ -13,7 +13,6 @@ function automatic logic [63:0] reference_decisions(
     input logic [1:0]   select,
     input logic         mode_b,
     input int           c_pre,
-    input int           c_post,
     input int           h1,
     input int           level,
     input int           dc);
@@ -31,7 +30,7 @@ function automatic logic [63:0] reference_decisions(
 
   previous = select;
   for (int k = 0; k < 32; k++) begin
-    y = (16 * x[k + 1] + c_pre * x[k + 2] + c_post * x[k] + 4 * dc) >>> 2;
+    y = (16 * x[k + 1] + c_pre * x[k + 2] + 4 * dc) >>> 2;
     feedback = h1 * feedback_level(previous, mode_b);
     if (mode_b)
       candidate = (y >= feedback) ? 2'd2 : 2'd0;
@@ -95,9 +94,9 @@ function automatic int register_kind(input logic [7:0] address);
 endfunction
 
 // bits that can read as 1
-function automatic logic [15:0] register_mask(input logic [7:0] address, input int ffe_taps);
+function automatic logic [15:0] register_mask(input logic [7:0] address);
   case (address)
-    8'h00: return 16'h0FFF;
+    8'h00: return 16'h0201;
     8'h01: return 16'h0007;
     8'h02: return 16'h00FF;
     8'h03: return 16'hFFFF;
@@ -107,7 +106,7 @@ function automatic logic [15:0] register_mask(input logic [7:0] address, input i
     8'h12, 8'h14, 8'h15, 8'h1A, 8'h1C, 8'h1D: return 16'h007F;
     8'h13, 8'h1B: return 16'h00FF;
     8'h20: return 16'h001F;
-    8'h21: return (ffe_taps == 2) ? 16'h0000 : 16'h001F;
+    8'h21: return 16'h0000;
     8'h22, 8'h24: return 16'h007F;
     8'h23: return 16'h00FF;
     8'h25: return 16'h03FF;
@@ -125,9 +124,9 @@ function automatic logic [15:0] register_mask(input logic [7:0] address, input i
   endcase
 endfunction
 
-function automatic logic [15:0] register_reset(input logic [7:0] address, input int ffe_taps);
+function automatic logic [15:0] register_reset(input logic [7:0] address);
   case (address)
-    8'h00: return {4'h0, 4'(ffe_taps), 8'h01};
+    8'h00: return 16'h0201;
     8'h01: return 16'h0005;
     8'h03: return 16'd256;
     8'h04, 8'h05, 8'h06, 8'h07: return 16'd16;

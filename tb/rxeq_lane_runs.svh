@@ -2,7 +2,7 @@
 function automatic logic [15:0] case_register(input int slot, input logic [7:0] address);
   logic [23:0] entry;
   logic [15:0] value;
-  value = register_reset(address, ffe_taps);
+  value = register_reset(address);
   for (int i = 0; i < case_writes[slot]; i++) begin
     entry = case_write(slot, i);
     if (entry[23:16] == address)
@@ -38,8 +38,6 @@ task automatic model_from_case(input int slot);
   logic [15:0] value;
   value = case_register(slot, 8'h10);
   model_c_pre = int'($signed(value[4:0]));
-  value = case_register(slot, 8'h11);
-  model_c_post = (ffe_taps == 2) ? 0 : int'($signed(value[4:0]));
   value = case_register(slot, 8'h12);
   model_h1 = int'($signed(value[6:0]));
   value = case_register(slot, 8'h13);
@@ -54,7 +52,7 @@ endtask
 task automatic check_frozen_values();
   logic [15:0] value;
   cfg_expect(ADDRESS_C_PRE, 16'(model_c_pre & 16'h1F));
-  cfg_expect(ADDRESS_C_POST, 16'(model_c_post & 16'h1F));
+  cfg_expect(ADDRESS_C_POST, 16'h0000);
   cfg_expect(ADDRESS_H1, 16'(model_h1 & 16'h7F));
   cfg_expect(ADDRESS_DC, 16'(model_dc & 16'h7F));
   cfg_read(ADDRESS_LEVEL, value);
@@ -84,7 +82,7 @@ task automatic run_presets();
   // read back while the traffic runs
   for (int i = 0; i < case_writes[0]; i++) begin
     entry = case_write(0, i);
-    mask = register_mask(entry[23:16], ffe_taps);
+    mask = register_mask(entry[23:16]);
     if (register_kind(entry[23:16]) == REGISTER_CONFIG || register_kind(entry[23:16]) == REGISTER_CONTROL)
       cfg_send(1'b0, entry[23:16], 16'h0, EXPECT_READ, entry[15:0] & mask, 16'hFFFF, tag);
   end
@@ -313,7 +311,7 @@ task automatic run_reset_rx();
   first = next_tag;
   for (int i = 0; i < 6; i++) begin
     int tag;
-    cfg_send(1'b0, ADDRESS_ID, 16'h0, EXPECT_READ, register_reset(ADDRESS_ID, ffe_taps), 16'hFFFF, tag);
+    cfg_send(1'b0, ADDRESS_ID, 16'h0, EXPECT_READ, register_reset(ADDRESS_ID), 16'hFFFF, tag);
   end
   wait (done_tags >= first + 2);
   rx_reset_pulse(150);
@@ -329,7 +327,7 @@ task automatic run_reset_rx();
   for (int i = 0; i < 40; i++) begin
     int tag;
     if (i % 2 == 0)
-      cfg_send(1'b0, ADDRESS_ID, 16'h0, EXPECT_READ, register_reset(ADDRESS_ID, ffe_taps), 16'hFFFF, tag);
+      cfg_send(1'b0, ADDRESS_ID, 16'h0, EXPECT_READ, register_reset(ADDRESS_ID), 16'hFFFF, tag);
     else
       cfg_send(1'b1, ADDRESS_MARGIN_DWELL, 16'd1024, EXPECT_WRITE, 16'h0, 16'h0, tag);
   end
@@ -363,7 +361,7 @@ task automatic run_reset_rx();
     for (int i = 0; i < 8; i++) begin
       int tag;
       address = unwritten_addresses[(i + 3 * round) % 8];
-      cfg_send(1'b0, address, 16'h0, EXPECT_READ, register_reset(address, ffe_taps), 16'hFFFF, tag);
+      cfg_send(1'b0, address, 16'h0, EXPECT_READ, register_reset(address), 16'hFFFF, tag);
     end
     do begin
       accepted = outstanding.size();
@@ -415,7 +413,7 @@ task automatic run_reset_core();
     fail($sformatf("first request after the core reset taken at edge E%0d", last_in_transfer_edge - core_release_edge));
   cfg_idle();
   $display("%0d requests dropped by the core reset", dropped_requests);
-  cfg_expect(ADDRESS_ID, register_reset(ADDRESS_ID, ffe_taps));
+  cfg_expect(ADDRESS_ID, register_reset(ADDRESS_ID));
   cfg_expect(ADDRESS_MARGIN_STEP, 16'h0023);
   wait_checked(1200);
 
@@ -434,7 +432,7 @@ task automatic run_reset_core();
   if (last_in_transfer_edge > core_release_edge + 20)
     fail($sformatf("first request after the core reset taken at edge E%0d", last_in_transfer_edge - core_release_edge));
   cfg_idle();
-  cfg_expect(ADDRESS_ID, register_reset(ADDRESS_ID, ffe_taps));
+  cfg_expect(ADDRESS_ID, register_reset(ADDRESS_ID));
 
   // a write whose last flit is taken at E2 or E3, as the handshake reset asserts, is dropped
   for (int taken = 2; taken <= 3; taken++) begin
@@ -482,8 +480,8 @@ task automatic run_regs();
     case (kind)
       REGISTER_UNMAPPED: cfg_send(1'b0, address, 16'h0, EXPECT_ERROR, 16'h0, 16'h0, tag);
       REGISTER_ID, REGISTER_CONFIG, REGISTER_CONTROL, REGISTER_COMMAND:
-        cfg_send(1'b0, address, 16'h0, EXPECT_READ, register_reset(address, ffe_taps), 16'hFFFF, tag);
-      default: cfg_send(1'b0, address, 16'h0, EXPECT_READ, 16'h0, ~register_mask(address, ffe_taps), tag);
+        cfg_send(1'b0, address, 16'h0, EXPECT_READ, register_reset(address), 16'hFFFF, tag);
+      default: cfg_send(1'b0, address, 16'h0, EXPECT_READ, 16'h0, ~register_mask(address), tag);
     endcase
   end
   cfg_idle();
@@ -494,13 +492,13 @@ task automatic run_regs();
     if (register_kind(address) != REGISTER_CONFIG)
       continue;
     cfg_send(1'b1, address, 16'hFFFF, EXPECT_WRITE, 16'h0, 16'h0, tag);
-    cfg_send(1'b0, address, 16'h0, EXPECT_READ, register_mask(address, ffe_taps), 16'hFFFF, tag);
+    cfg_send(1'b0, address, 16'h0, EXPECT_READ, register_mask(address), 16'hFFFF, tag);
     cfg_send(1'b1, address, 16'h0000, EXPECT_WRITE, 16'h0, 16'h0, tag);
     cfg_send(1'b0, address, 16'h0, EXPECT_READ, 16'h0, 16'hFFFF, tag);
     cfg_send(1'b1, address, 16'hA5C3, EXPECT_WRITE, 16'h0, 16'h0, tag);
-    cfg_send(1'b0, address, 16'h0, EXPECT_READ, 16'hA5C3 & register_mask(address, ffe_taps), 16'hFFFF, tag);
-    cfg_send(1'b0, address, 16'h0, EXPECT_READ, 16'hA5C3 & register_mask(address, ffe_taps), 16'hFFFF, tag);
-    cfg_send(1'b1, address, register_reset(address, ffe_taps), EXPECT_WRITE, 16'h0, 16'h0, tag);
+    cfg_send(1'b0, address, 16'h0, EXPECT_READ, 16'hA5C3 & register_mask(address), 16'hFFFF, tag);
+    cfg_send(1'b0, address, 16'h0, EXPECT_READ, 16'hA5C3 & register_mask(address), 16'hFFFF, tag);
+    cfg_send(1'b1, address, register_reset(address), EXPECT_WRITE, 16'h0, 16'h0, tag);
   end
   cfg_idle();
 
@@ -514,13 +512,13 @@ task automatic run_regs();
     for (int a = 0; a < 256; a++) begin
       address = 8'(a);
       if (register_kind(address) == REGISTER_CONFIG)
-        cfg_send(1'b0, address, 16'h0, EXPECT_READ, distinct_value(address) & register_mask(address, ffe_taps),
+        cfg_send(1'b0, address, 16'h0, EXPECT_READ, distinct_value(address) & register_mask(address),
                  16'hFFFF, tag);
     end
   for (int a = 0; a < 256; a++) begin
     address = 8'(a);
     if (register_kind(address) == REGISTER_CONFIG)
-      cfg_send(1'b1, address, register_reset(address, ffe_taps), EXPECT_WRITE, 16'h0, 16'h0, tag);
+      cfg_send(1'b1, address, register_reset(address), EXPECT_WRITE, 16'h0, 16'h0, tag);
   end
   cfg_idle();
   for (int i = 0; i < 8; i++) begin
@@ -534,7 +532,7 @@ task automatic run_regs();
     address = (i == 0) ? 8'h00 : (i == 1) ? 8'h02 : (i == 2) ? 8'h25 : (i == 3) ? 8'h34 : (i == 4) ? 8'h46 : 8'h47;
     cfg_send(1'b1, address, 16'h5A5A, EXPECT_ANY, 16'h0, 16'h0, tag);
   end
-  cfg_expect(ADDRESS_ID, register_reset(ADDRESS_ID, ffe_taps));
+  cfg_expect(ADDRESS_ID, register_reset(ADDRESS_ID));
 
   // adaptation states
   cfg_write(ADDRESS_CONTROL, 16'h0003);
@@ -554,7 +552,7 @@ task automatic run_regs();
   cfg_write(ADDRESS_LEVEL, 16'hFF9C);
   cfg_write(ADDRESS_DC, 16'hFFB3);
   cfg_expect(ADDRESS_C_PRE, 16'h0015);
-  cfg_expect(ADDRESS_C_POST, (ffe_taps == 2) ? 16'h0000 : 16'h000A);
+  cfg_expect(ADDRESS_C_POST, 16'h0000);
   cfg_expect(ADDRESS_H1, 16'h0045);
   cfg_expect(ADDRESS_LEVEL, 16'h009C);
   cfg_expect(ADDRESS_DC, 16'h0033);
@@ -573,7 +571,6 @@ task automatic run_regs();
   cfg_write(8'h14, 16'h007E);
   cfg_write(8'h15, 16'h0031);
   model_c_pre = -3;
-  model_c_post = (ffe_taps == 2) ? 0 : 2;
   model_h1 = 11;
   model_level = 30;
   model_dc = -2;
@@ -582,7 +579,7 @@ task automatic run_regs();
   model_check_code = 1'b1;
   restart(16'h0000, make_segment(STREAM_MODEL, 0, NEVER, -1));
   cfg_expect(ADDRESS_C_PRE, 16'h001D);
-  cfg_expect(ADDRESS_C_POST, (ffe_taps == 2) ? 16'h0000 : 16'h0002);
+  cfg_expect(ADDRESS_C_POST, 16'h0000);
   cfg_expect(ADDRESS_H1, 16'h000B);
   cfg_expect(ADDRESS_LEVEL, 16'h001E);
   cfg_expect(ADDRESS_DC, 16'h007E);
@@ -602,7 +599,6 @@ task automatic run_regs();
   cfg_write(8'h15, 16'h0017);
   restart(16'h0000, make_segment(STREAM_JUNK, 0, NEVER, -1));
   model_c_pre = 0;
-  model_c_post = 0;
   model_h1 = -30;
   model_level = 32;
   model_dc = 0;
@@ -622,7 +618,7 @@ task automatic run_regs();
 
   // level in tracking settles where 3*level meets y = 124
   for (int i = 0; i < 6; i++)
-    cfg_write(8'(8'h10 + i), register_reset(8'(8'h10 + i), ffe_taps));
+    cfg_write(8'(8'h10 + i), register_reset(8'(8'h10 + i)));
   cfg_write(ADDRESS_STEP_FFE, 16'd0);
   cfg_write(ADDRESS_STEP_DFE, 16'd0);
   cfg_write(ADDRESS_STEP_DC, 16'd0);
@@ -790,7 +786,7 @@ function automatic string ending_name(input int ending);
 endfunction
 
 task automatic read_status_later(output int tag);
-  cfg_send(1'b0, ADDRESS_STATUS, 16'h0, EXPECT_READ, 16'h0, ~register_mask(ADDRESS_STATUS, ffe_taps), tag);
+  cfg_send(1'b0, ADDRESS_STATUS, 16'h0, EXPECT_READ, 16'h0, ~register_mask(ADDRESS_STATUS), tag);
 endtask
 
 task automatic check_status_result(input int tag, input logic [15:0] value, input logic [15:0] mask,
@@ -1029,7 +1025,7 @@ task automatic reset_requests_cases();
     cfg_idle();
 
     // errors for the requests taken during the reset, the others executed in order
-    value = register_reset(ADDRESS_STARTUP_LEN, ffe_taps);
+    value = register_reset(ADDRESS_STARTUP_LEN);
     for (int i = 0; i < 8; i++) begin
       tag = first + i;
       write = (i % 2) == round % 2;

@@ -124,7 +124,6 @@ module rxeq_lane_tb;
   int    errors = 0;
   int    rx_period_ps = 1000;
   int    core_period_ps = 2003;
-  int    ffe_taps = 3;
   int    error_limit = 12;
 
   task automatic fail(input string message);
@@ -344,7 +343,6 @@ module rxeq_lane_tb;
   logic [1:0]   model_select = 2'd0;
   logic [5:0]   model_last = 6'd0;
   int           model_c_pre = 0;
-  int           model_c_post = 0;
   int           model_h1 = 0;
   int           model_level = 32;
   int           model_dc = 0;
@@ -723,7 +721,7 @@ module rxeq_lane_tb;
   function automatic logic [63:0] model_decide();
     logic [63:0] decisions;
     decisions = reference_decisions(model_now, model_next[5:0], model_last, model_select, model_mode_b, model_c_pre,
-                                    model_c_post, model_h1, model_level, model_dc);
+                                    model_h1, model_level, model_dc);
     model_select = decisions[63:62];
     model_last = model_now[191:186];
     return decisions;
@@ -1277,7 +1275,7 @@ module rxeq_lane_tb;
   // unused bits must read 0
   task automatic cfg_read(input logic [7:0] address, output logic [15:0] data);
     int tag;
-    cfg_send(1'b0, address, 16'h0, EXPECT_READ, 16'h0, ~register_mask(address, ffe_taps), tag);
+    cfg_send(1'b0, address, 16'h0, EXPECT_READ, 16'h0, ~register_mask(address), tag);
     cfg_wait(tag);
     data = result_data[tag];
   endtask
@@ -1290,7 +1288,7 @@ module rxeq_lane_tb;
 
   task automatic cfg_expect_masked(input logic [7:0] address, input logic [15:0] value, input logic [15:0] mask);
     int tag;
-    cfg_send(1'b0, address, 16'h0, EXPECT_READ, value, mask | ~register_mask(address, ffe_taps), tag);
+    cfg_send(1'b0, address, 16'h0, EXPECT_READ, value, mask | ~register_mask(address), tag);
     cfg_wait(tag);
   endtask
 
@@ -1414,9 +1412,8 @@ module rxeq_lane_tb;
   task automatic read_id();
     logic [15:0] id;
     cfg_read(ADDRESS_ID, id);
-    ffe_taps = int'(id[11:8]);
-    if (id[7:0] != 8'h01 || (ffe_taps != 2 && ffe_taps != 3))
-      fail($sformatf("ID reads %04h", id));
+    if (id != register_reset(ADDRESS_ID))
+      fail($sformatf("ID reads %04h, expected %04h", id, register_reset(ADDRESS_ID)));
   endtask
 
   task automatic check_status(input logic [15:0] value, input logic [15:0] mask, input string label);

@@ -70,7 +70,7 @@ task automatic run_mgmt();
     for (int lane_number = 0; lane_number < LANES; lane_number++) begin
       address = (i == 0) ? ADDRESS_ID : (i == 1) ? ADDRESS_CONTROL : (i == 2) ? ADDRESS_STARTUP_LEN :
                 ADDRESS_MARGIN_DWELL;
-      lane_expect_nb(lane_number, address, register_reset(address, ffe_taps), tag);
+      lane_expect_nb(lane_number, address, register_reset(address), tag);
     end
 
   // each lane keeps its own values
@@ -93,7 +93,7 @@ task automatic run_mgmt();
       lane_expect_nb(lane_number, ADDRESS_MARGIN_DWELL, word[15:0], tag);
     end
   for (int lane_number = 0; lane_number < LANES; lane_number++)
-    lane_write_nb(lane_number, ADDRESS_MARGIN_DWELL, register_reset(ADDRESS_MARGIN_DWELL, ffe_taps), tag);
+    lane_write_nb(lane_number, ADDRESS_MARGIN_DWELL, register_reset(ADDRESS_MARGIN_DWELL), tag);
 
   // errors from a lane and from the decoder
   mgmt_send({OPCODE_READ, 1'b0, 3'd2, 8'h09, 16'h0}, {OPCODE_READ, 1'b1, 3'd2, 8'h09, 16'h0}, 32'hFFFF_FFFF, 1'b0, '0,
@@ -120,7 +120,7 @@ task automatic run_mgmt();
     choice = $urandom_range(9);
     case (choice)
       0, 1, 2: lane_expect_nb(n, ADDRESS_MARGIN_STEP, 16'(8'h10 + n), tag);
-      3: lane_expect_nb(n, ADDRESS_ID, register_reset(ADDRESS_ID, ffe_taps), tag);
+      3: lane_expect_nb(n, ADDRESS_ID, register_reset(ADDRESS_ID), tag);
       4: lane_write_nb(n, ADDRESS_MARGIN_SETTLE, 16'(8'h20 + n), tag);
       5, 6: map_read_nb(n, 8'($urandom_range(255)), 1'b1, tag);
       7: mgmt_send({OPCODE_READ, 1'b0, 3'(n), 8'h4F, 16'h0}, {OPCODE_READ, 1'b1, 3'(n), 8'h4F, 16'h0}, 32'hFFFF_FFFF,
@@ -151,7 +151,7 @@ task automatic run_mgmt();
   wait_ready();
   $display("test mode: core_clk stopped high, scan_clk %0d ps", scan_period_ps);
   for (int lane_number = 0; lane_number < LANES; lane_number++) begin
-    lane_expect_nb(lane_number, ADDRESS_ID, register_reset(ADDRESS_ID, ffe_taps), tag);
+    lane_expect_nb(lane_number, ADDRESS_ID, register_reset(ADDRESS_ID), tag);
     lane_write_nb(lane_number, ADDRESS_MARGIN_STEP, 16'(8'h30 + lane_number), tag);
     lane_expect_nb(lane_number, ADDRESS_MARGIN_STEP, 16'(8'h30 + lane_number), tag);
     map_read_nb(lane_number, 8'(8'h11 * lane_number), 1'b1, tag);
@@ -406,7 +406,7 @@ task automatic run_resets();
   // core reset during a clear while requests are taken
   map_clear_nb(1, 8'h00, tag);
   for (int i = 0; i < 40; i++)
-    lane_expect_nb(4, ADDRESS_ID, register_reset(ADDRESS_ID, ffe_taps), tag);
+    lane_expect_nb(4, ADDRESS_ID, register_reset(ADDRESS_ID), tag);
   wait_core_edges(40);
   do
     @(negedge core_clk);
@@ -436,9 +436,9 @@ task automatic run_resets();
   first = mgmt_next_tag;
   for (int i = 0; i < 40; i++) begin
     if (i % 2 == 0)
-      lane_expect_nb(5, ADDRESS_ID, register_reset(ADDRESS_ID, ffe_taps), tag);
+      lane_expect_nb(5, ADDRESS_ID, register_reset(ADDRESS_ID), tag);
     else
-      lane_expect_nb(1, ADDRESS_ID, register_reset(ADDRESS_ID, ffe_taps), tag);
+      lane_expect_nb(1, ADDRESS_ID, register_reset(ADDRESS_ID), tag);
   end
   wait (mgmt_done[first + 3]);
   lane_reset_pulse(5, 30_000);
@@ -471,7 +471,7 @@ task automatic run_resets();
   if (last_in_transfer_edge > core_release_edge + 8 + MAP_CLEAR_CYCLES + 40)
     fail($sformatf("first request after the core reset taken at edge E%0d", last_in_transfer_edge - core_release_edge));
   mgmt_idle();
-  lane_expect(6, ADDRESS_ID, register_reset(ADDRESS_ID, ffe_taps));
+  lane_expect(6, ADDRESS_ID, register_reset(ADDRESS_ID));
   map_check(1, 8'h80);
   for (int n = 0; n < LANES; n++)
     wait (current_checked[n] >= ((n == 5) ? 400 : 1600));
@@ -484,7 +484,7 @@ task automatic run_resets();
     first = mgmt_next_tag;
     for (int i = 0; i < 12; i++) begin
       address = unwritten_addresses[(i + n) % 8];
-      lane_expect_nb(n, address, register_reset(address, ffe_taps), tag);
+      lane_expect_nb(n, address, register_reset(address), tag);
     end
     wait (mgmt_done[first + 1]);
     lane_reset_pulse(n, 16_000);
@@ -511,10 +511,9 @@ task automatic run_select();
 
   power_on(1'b0, make_segment(STREAM_JUNK, 0, NEVER, -1));
 
-  // different presets on every lane, adaptation and timing recovery frozen
+  // different presets on every lane, adaptation and timing recovery frozen. the post-cursor presets feed nothing.
   for (int n = 0; n < LANES; n++) begin
     model_c_pre[n] = c_pre[n];
-    model_c_post[n] = (ffe_taps == 2) ? 0 : c_post[n];
     model_h1[n] = -h1_magnitude[n];
     model_level[n] = 32;
     model_code[n] = 7'(16 + 9 * n);

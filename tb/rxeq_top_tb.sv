@@ -115,7 +115,6 @@ module rxeq_top_tb;
   int    core_period_ps = 2003;
   int    scan_period_ps = 10_000;
   bit    core_clock_stopped = 1'b0;
-  int    ffe_taps = 3;
   int    response_timeout = RESPONSE_TIMEOUT;
 
   task automatic fail(input string message);
@@ -350,7 +349,6 @@ module rxeq_top_tb;
   logic [1:0]   model_select [0:LANES-1];
   logic [5:0]   model_last [0:LANES-1];
   int           model_c_pre [0:LANES-1];
-  int           model_c_post [0:LANES-1];
   int           model_h1 [0:LANES-1];
   int           model_level [0:LANES-1];
   logic [6:0]   model_code [0:LANES-1];
@@ -556,7 +554,7 @@ module rxeq_top_tb;
       samples = model_now[n];
       select_before = model_select[n];
       decisions = reference_decisions(model_now[n], model_next[n][5:0], model_last[n], model_select[n], 1'b0,
-                                      model_c_pre[n], model_c_post[n], model_h1[n], model_level[n], 0);
+                                      model_c_pre[n], model_h1[n], model_level[n], 0);
       model_select[n] = decisions[63:62];
       model_last[n] = model_now[n][191:186];
       if (decisions[31:16] == {8{select_before}})
@@ -867,7 +865,7 @@ module rxeq_top_tb;
   task automatic lane_read(input int n, input logic [7:0] address, output logic [15:0] value);
     int tag;
     mgmt_send({OPCODE_READ, 1'b0, 3'(n), address, 16'h0}, {OPCODE_READ, 1'b0, 3'(n), address, 16'h0},
-              {16'hFFFF, ~register_mask(address, ffe_taps)}, 1'b0, '0, tag);
+              {16'hFFFF, ~register_mask(address)}, 1'b0, '0, tag);
     mgmt_wait(tag);
     value = mgmt_header[tag][15:0];
   endtask
@@ -921,7 +919,6 @@ module rxeq_top_tb;
 
   // lane n leaves reset some cycles after lane n-1
   task automatic power_on(input logic mode_b, input segment_t after_reset);
-    logic [15:0] id;
     for (int n = 0; n < LANES; n++) begin
       rate_sel[n] = mode_b;
       reset_segment[n] = after_reset;
@@ -936,8 +933,7 @@ module rxeq_top_tb;
       rx_rst_n[n] = 1'b1;
     end
     wait_ready();
-    lane_read(0, ADDRESS_ID, id);
-    ffe_taps = int'(id[11:8]);
+    lane_expect(0, ADDRESS_ID, register_reset(ADDRESS_ID));
   endtask
 
   task automatic lane_reset_pulse(input int n, input int low_ps);
