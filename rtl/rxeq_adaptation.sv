@@ -1,6 +1,4 @@
-module rxeq_adaptation #(
-  parameter int FFE_TAPS = 2
-) (
+module rxeq_adaptation (
   input  logic         clk,
   input  logic         free_clk,
   input  logic         rst,
@@ -19,18 +17,15 @@ module rxeq_adaptation #(
   input  logic [7:0]   step_dc,
   input  logic [9:0]   rca_target,
   input  logic [4:0]   preset_c_pre,
-  input  logic [4:0]   preset_c_post,
   input  logic [6:0]   preset_h1,
   input  logic [7:0]   preset_level,
   input  logic [6:0]   preset_dc,
   input  logic         write_c_pre,
-  input  logic         write_c_post,
   input  logic         write_h1,
   input  logic         write_level,
   input  logic         write_dc,
   input  logic [15:0]  write_data,
   output logic [4:0]   c_pre,
-  output logic [4:0]   c_post,
   output logic [6:0]   h1,
   output logic [7:0]   level,
   output logic [9:0]   level_times_three,
@@ -45,7 +40,6 @@ module rxeq_adaptation #(
   localparam logic [1:0] STATE_FROZEN = 2'd3;
 
   logic signed [12:0] acc_c_pre;
-  logic signed [12:0] acc_c_post;
   logic signed [14:0] acc_h1;
   logic [15:0]        acc_level;
   logic signed [14:0] acc_dc;
@@ -73,15 +67,12 @@ module rxeq_adaptation #(
   assign clock_enable = rst || running;
 
   // previous word tail, on the free clock so that it is current when the gate opens
-  logic [1:0] tail_30;
   logic [1:0] tail_31;
 
   always_ff @(posedge free_clk) begin
     if (rst || load || !dec_valid) begin
-      tail_30 <= 2'd0;
       tail_31 <= 2'd0;
     end else begin
-      tail_30 <= dec_data[61:60];
       tail_31 <= dec_data[63:62];
     end
   end
@@ -91,12 +82,10 @@ module rxeq_adaptation #(
   logic [7:0] sign_next;
   logic [7:0] sign_current;
   logic [7:0] sign_previous;
-  logic [7:0] sign_second;
 
   for (genvar j = 0; j < 8; j++) begin : g_error
     logic [1:0]  d_current;
     logic [1:0]  d_previous;
-    logic [1:0]  d_second;
     logic [1:0]  d_next;
     logic [10:0] feedback;
     logic [10:0] target;
@@ -107,10 +96,8 @@ module rxeq_adaptation #(
 
     if (j == 0) begin : g_first
       assign d_previous = tail_31;
-      assign d_second = tail_30;
     end else begin : g_inner
       assign d_previous = dec_data[8*j-1:8*j-2];
-      assign d_second = dec_data[8*j-3:8*j-4];
     end
 
     // h1*L(d(k-1)) and the target as a magnitude and a sign
@@ -140,14 +127,12 @@ module rxeq_adaptation #(
     assign sign_next[j] = d_next[1];
     assign sign_current[j] = d_current[1];
     assign sign_previous[j] = d_previous[1];
-    assign sign_second[j] = d_second[1];
   end
 
   logic [7:0] error_sign;
   logic [7:0] error_sign_next;
   logic [7:0] error_sign_current;
   logic [7:0] error_sign_previous;
-  logic [7:0] error_sign_second;
   logic       error_startup;
   logic       error_valid;
 
@@ -156,7 +141,6 @@ module rxeq_adaptation #(
     error_sign_next <= sign_next;
     error_sign_current <= sign_current;
     error_sign_previous <= sign_previous;
-    error_sign_second <= sign_second;
     error_startup <= !tracking;
   end
 
@@ -171,19 +155,16 @@ module rxeq_adaptation #(
 
   // gradient signs, edge n+9
   logic [3:0] count_pre;
-  logic [3:0] count_post;
   logic [3:0] count_h1;
   logic [3:0] count_level;
   logic [3:0] count_dc;
 
   assign count_pre = 4'($countones(~(error_sign ^ error_sign_next)));
-  assign count_post = 4'($countones(~(error_sign ^ error_sign_second)));
   assign count_h1 = 4'($countones(~(error_sign ^ error_sign_previous)));
   assign count_level = 4'($countones(~(error_sign ^ error_sign_current)));
   assign count_dc = 4'($countones(error_sign));
 
   logic [1:0] gradient_pre;
-  logic [1:0] gradient_post;
   logic [1:0] gradient_h1;
   logic [1:0] gradient_level;
   logic [1:0] gradient_dc;
@@ -193,7 +174,6 @@ module rxeq_adaptation #(
   // bit 1 marks a positive gradient and bit 0 a negative one, so four positive terms of eight give neither
   always_ff @(posedge clk) begin
     gradient_pre <= {count_pre > 4'd4, count_pre < 4'd4};
-    gradient_post <= {count_post > 4'd4, count_post < 4'd4};
     gradient_h1 <= {count_h1 > 4'd4, count_h1 < 4'd4};
     gradient_level <= {count_level > 4'd4, count_level < 4'd4};
     gradient_dc <= {count_dc > 4'd4, count_dc < 4'd4};
@@ -214,19 +194,16 @@ module rxeq_adaptation #(
   assign apply = gradient_valid && running && !hold;
 
   logic signed [13:0] sum_c_pre;
-  logic signed [13:0] sum_c_post;
   logic signed [15:0] sum_h1;
   logic signed [17:0] sum_level;
   logic signed [15:0] sum_dc;
 
   assign sum_c_pre = gradient_pre[1] ? 14'(acc_c_pre) - 14'(step_ffe) : 14'(acc_c_pre) + 14'(step_ffe);
-  assign sum_c_post = gradient_post[1] ? 14'(acc_c_post) - 14'(step_ffe) : 14'(acc_c_post) + 14'(step_ffe);
   assign sum_h1 = gradient_h1[1] ? 16'(acc_h1) + 16'(step_dfe) : 16'(acc_h1) - 16'(step_dfe);
   assign sum_level = gradient_level[1] ? 18'(acc_level) + 18'(step_level) : 18'(acc_level) - 18'(step_level);
   assign sum_dc = gradient_dc[1] ? 16'(acc_dc) - 16'(step_dc) : 16'(acc_dc) + 16'(step_dc);
 
   logic signed [12:0] saturated_c_pre;
-  logic signed [12:0] saturated_c_post;
   logic signed [14:0] saturated_h1;
   logic [15:0]        saturated_level;
   logic signed [14:0] saturated_dc;
@@ -238,16 +215,6 @@ module rxeq_adaptation #(
       saturated_c_pre = -13'sd4096;
     end else begin
       saturated_c_pre = 13'(sum_c_pre);
-    end
-  end
-
-  always_comb begin
-    if (sum_c_post > 14'sd4095) begin
-      saturated_c_post = 13'sd4095;
-    end else if (sum_c_post < -14'sd4096) begin
-      saturated_c_post = -13'sd4096;
-    end else begin
-      saturated_c_post = 13'(sum_c_post);
     end
   end
 
@@ -290,20 +257,6 @@ module rxeq_adaptation #(
     end else if (apply && gradient_pre != 2'b00) begin
       acc_c_pre <= saturated_c_pre;
     end
-  end
-
-  if (FFE_TAPS == 3) begin : g_post
-    always_ff @(posedge free_clk) begin
-      if (rst || load) begin
-        acc_c_post <= {preset_c_post, 8'd0};
-      end else if (write_c_post) begin
-        acc_c_post <= {write_data[4:0], 8'd0};
-      end else if (apply && gradient_post != 2'b00) begin
-        acc_c_post <= saturated_c_post;
-      end
-    end
-  end else begin : g_no_post
-    assign acc_c_post = '0;
   end
 
   always_ff @(posedge free_clk) begin
@@ -389,7 +342,6 @@ module rxeq_adaptation #(
   end
 
   assign c_pre = acc_c_pre[12:8];
-  assign c_post = acc_c_post[12:8];
   assign h1 = acc_h1[14:8];
   assign level = acc_level[15:8];
   assign dc = acc_dc[14:8];

@@ -1,6 +1,4 @@
-module rxeq_datapath #(
-  parameter int FFE_TAPS = 2
-) (
+module rxeq_datapath (
   input  logic         clk,
   input  logic         rst,
   input  logic [191:0] afe_sample,
@@ -9,7 +7,6 @@ module rxeq_datapath #(
   input  logic         flush,
   input  logic         mode,
   input  logic [4:0]   c_pre,
-  input  logic [4:0]   c_post,
   input  logic [6:0]   h1,
   input  logic [7:0]   level,
   input  logic [6:0]   dc,
@@ -21,7 +18,6 @@ module rxeq_datapath #(
 
   logic [191:0] sample_r1;
   logic [191:0] sample_r2;
-  logic [5:0]   x_last_r2;
   logic         valid_r1;
   logic         valid_r2;
   logic         valid_r3;
@@ -34,14 +30,6 @@ module rxeq_datapath #(
   always_ff @(posedge clk) begin
     sample_r1 <= afe_sample;
     sample_r2 <= sample_r1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (valid_r2) begin
-      x_last_r2 <= sample_r2[191:186];
-    end else begin
-      x_last_r2 <= '0;
-    end
   end
 
   // valid bits
@@ -103,14 +91,7 @@ module rxeq_datapath #(
   logic [159:0] tap_y_r4;
 
   for (genvar k = 0; k < 32; k++) begin : g_column
-    logic [5:0] x_previous;
     logic [5:0] x_next;
-
-    if (k == 0) begin : g_first
-      assign x_previous = x_last_r2;
-    end else begin : g_inner_previous
-      assign x_previous = sample_r2[6*k-1:6*k-6];
-    end
 
     if (k == 31) begin : g_last
       assign x_next = sample_r1[5:0];
@@ -118,15 +99,11 @@ module rxeq_datapath #(
       assign x_next = sample_r2[6*k+11:6*k+6];
     end
 
-    rxeq_ffe_column #(
-      .FFE_TAPS(FFE_TAPS)
-    ) u_ffe (
+    rxeq_ffe_column u_ffe (
       .clk(clk),
-      .x_previous(x_previous),
       .x_current(sample_r2[6*k+5:6*k]),
       .x_next(x_next),
       .c_pre(c_pre),
-      .c_post(c_post),
       .dc(dc),
       .y(y[10*k+9:10*k])
     );

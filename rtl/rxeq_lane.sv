@@ -1,6 +1,4 @@
-module rxeq_lane #(
-  parameter int FFE_TAPS = 2
-) (
+module rxeq_lane (
   input  logic         rx_clk_a,
   input  logic         rx_clk_b,
   input  logic [191:0] afe_sample,
@@ -113,7 +111,6 @@ module rxeq_lane #(
 
   // datapath
   logic [4:0]   c_pre;
-  logic [4:0]   c_post;
   logic [6:0]   h1;
   logic [7:0]   level;
   logic [9:0]   level_times_three;
@@ -121,9 +118,7 @@ module rxeq_lane #(
   logic [159:0] tap_y;
   logic [31:0]  margin_word;
 
-  rxeq_datapath #(
-    .FFE_TAPS(FFE_TAPS)
-  ) u_datapath (
+  rxeq_datapath u_datapath (
     .clk(rx_clk),
     .rst(rx_rst),
     .afe_sample(afe_sample),
@@ -132,7 +127,6 @@ module rxeq_lane #(
     .flush(flush),
     .mode(mode),
     .c_pre(c_pre),
-    .c_post(c_post),
     .h1(h1),
     .level(level),
     .dc(dc),
@@ -153,7 +147,6 @@ module rxeq_lane #(
   logic [7:0]  step_dc;
   logic [9:0]  rca_target;
   logic [4:0]  preset_c_pre;
-  logic [4:0]  preset_c_post;
   logic [6:0]  preset_h1;
   logic [7:0]  preset_level;
   logic [6:0]  preset_dc;
@@ -171,7 +164,6 @@ module rxeq_lane #(
   logic        margin_start;
   logic        margin_abort;
   logic        write_c_pre;
-  logic        write_c_post;
   logic        write_h1;
   logic        write_level;
   logic        write_dc;
@@ -189,9 +181,7 @@ module rxeq_lane #(
     .gated_clk(adaptation_clk)
   );
 
-  rxeq_adaptation #(
-    .FFE_TAPS(FFE_TAPS)
-  ) u_adaptation (
+  rxeq_adaptation u_adaptation (
     .clk(adaptation_clk),
     .free_clk(rx_clk),
     .rst(rx_rst),
@@ -210,18 +200,15 @@ module rxeq_lane #(
     .step_dc(step_dc),
     .rca_target(rca_target),
     .preset_c_pre(preset_c_pre),
-    .preset_c_post(preset_c_post),
     .preset_h1(preset_h1),
     .preset_level(preset_level),
     .preset_dc(preset_dc),
     .write_c_pre(write_c_pre),
-    .write_c_post(write_c_post),
     .write_h1(write_h1),
     .write_level(write_level),
     .write_dc(write_dc),
     .write_data(write_data),
     .c_pre(c_pre),
-    .c_post(c_post),
     .h1(h1),
     .level(level),
     .level_times_three(level_times_three),
@@ -322,9 +309,7 @@ module rxeq_lane #(
   logic [15:0] response_data;
   logic        response_ready;
 
-  rxeq_lane_registers #(
-    .FFE_TAPS(FFE_TAPS)
-  ) u_registers (
+  rxeq_lane_registers u_registers (
     .clk(rx_clk),
     .rst(rx_rst),
     .request_valid(request_valid),
@@ -370,7 +355,6 @@ module rxeq_lane #(
     .margin_step(margin_step),
     .load_mode(load_mode),
     .preset_c_pre(preset_c_pre),
-    .preset_c_post(preset_c_post),
     .preset_h1(preset_h1),
     .preset_level(preset_level),
     .preset_dc(preset_dc),
@@ -379,7 +363,6 @@ module rxeq_lane #(
     .margin_start(margin_start),
     .margin_abort(margin_abort),
     .write_c_pre(write_c_pre),
-    .write_c_post(write_c_post),
     .write_h1(write_h1),
     .write_level(write_level),
     .write_dc(write_dc),
@@ -393,7 +376,6 @@ module rxeq_lane #(
     .scan_aborted(scan_aborted),
     .dec_valid(dec_valid),
     .c_pre(c_pre),
-    .c_post(c_post),
     .h1(h1),
     .level(level),
     .dc(dc),

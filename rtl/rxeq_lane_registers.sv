@@ -1,6 +1,4 @@
-module rxeq_lane_registers #(
-  parameter int FFE_TAPS = 2
-) (
+module rxeq_lane_registers (
   input  logic        clk,
   input  logic        rst,
 
@@ -49,7 +47,6 @@ module rxeq_lane_registers #(
 
   input  logic        load_mode,
   output logic [4:0]  preset_c_pre,
-  output logic [4:0]  preset_c_post,
   output logic [6:0]  preset_h1,
   output logic [7:0]  preset_level,
   output logic [6:0]  preset_dc,
@@ -59,7 +56,6 @@ module rxeq_lane_registers #(
   output logic        margin_start,
   output logic        margin_abort,
   output logic        write_c_pre,
-  output logic        write_c_post,
   output logic        write_h1,
   output logic        write_level,
   output logic        write_dc,
@@ -74,7 +70,6 @@ module rxeq_lane_registers #(
   input  logic        scan_aborted,
   input  logic        dec_valid,
   input  logic [4:0]  c_pre,
-  input  logic [4:0]  c_post,
   input  logic [6:0]  h1,
   input  logic [7:0]  level,
   input  logic [6:0]  dc,
@@ -91,6 +86,8 @@ module rxeq_lane_registers #(
   localparam logic [7:0] PRESET_LEVEL_RESET = 8'd32;
   localparam logic [6:0] PRESET_DC_RESET = 7'd0;
   localparam logic [6:0] PRESET_PHASE_RESET = 7'd0;
+
+  localparam logic [3:0] TAP_COUNT = 4'd2;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
@@ -225,7 +222,7 @@ module rxeq_lane_registers #(
 
   always_comb begin
     case (access_address)
-      ADDRESS_ID: read_data = {4'd0, 4'(FFE_TAPS), 8'h01};
+      ADDRESS_ID: read_data = {4'd0, TAP_COUNT, 8'h01};
       ADDRESS_CONTROL: read_data = {13'd0, tr_enable, adapt_freeze, adapt_enable};
       ADDRESS_STATUS: read_data = {8'd0, dec_valid, scan_aborted, scan_done, scan_running, switching, mode,
                                    adaptation_state};
@@ -248,7 +245,7 @@ module rxeq_lane_registers #(
       ADDRESS_PRESET_B_DC: read_data = {9'd0, preset_b_dc};
       ADDRESS_PRESET_B_PHASE: read_data = {9'd0, preset_b_phase};
       ADDRESS_C_PRE: read_data = {11'd0, c_pre};
-      ADDRESS_C_POST: read_data = (FFE_TAPS == 3) ? {11'd0, c_post} : 16'd0;
+      ADDRESS_C_POST: read_data = 16'd0;
       ADDRESS_H1: read_data = {9'd0, h1};
       ADDRESS_LEVEL: read_data = {8'd0, level};
       ADDRESS_DC: read_data = {9'd0, dc};
@@ -370,7 +367,6 @@ module rxeq_lane_registers #(
   assign margin_start = execute_write && access_address == ADDRESS_MARGIN_CONTROL && access_data[0];
   assign margin_abort = execute_write && access_address == ADDRESS_MARGIN_CONTROL && access_data[1];
   assign write_c_pre = execute_write && access_address == ADDRESS_C_PRE;
-  assign write_c_post = execute_write && access_address == ADDRESS_C_POST && FFE_TAPS == 3;
   assign write_h1 = execute_write && access_address == ADDRESS_H1;
   assign write_level = execute_write && access_address == ADDRESS_LEVEL;
   assign write_dc = execute_write && access_address == ADDRESS_DC;
@@ -380,7 +376,6 @@ module rxeq_lane_registers #(
   // presets of the mode that the sequencer loads. a reset edge loads the presets' reset values, because the
   // preset registers still hold the written ones at that edge.
   assign preset_c_pre = rst ? PRESET_C_PRE_RESET : load_mode ? preset_b_c_pre : preset_a_c_pre;
-  assign preset_c_post = rst ? PRESET_C_POST_RESET : load_mode ? preset_b_c_post : preset_a_c_post;
   assign preset_h1 = rst ? PRESET_H1_RESET : load_mode ? preset_b_h1 : preset_a_h1;
   assign preset_level = rst ? PRESET_LEVEL_RESET : load_mode ? preset_b_level : preset_a_level;
   assign preset_dc = rst ? PRESET_DC_RESET : load_mode ? preset_b_dc : preset_a_dc;
