@@ -74,12 +74,13 @@ CONFIG_REGISTERS = {
 # live values: address, width, signed
 LIVE_VALUES = {
     "c_pre": (C_PRE, 5, True),
-    "c_post": (C_POST, 5, True),
     "h1": (H1, 7, True),
     "level": (LEVEL, 8, False),
     "dc": (DC, 7, True),
 }
-PRESET_ORDER = ("c_pre", "c_post", "h1", "level", "dc")
+
+# preset offsets from a mode's base. offset 1 (c_post) is stored and read back but loads nothing.
+PRESET_OFFSETS = {"c_pre": 0, "h1": 2, "level": 3, "dc": 4}
 
 
 def to_signed(value, bits):
@@ -106,8 +107,8 @@ def accumulator_limits(name):
     return 0, (1 << (bits + 8)) - 1
 
 
-def ffe_sum(x, pp_pre, pp_post, dc):
-    return (16 * x + pp_pre + pp_post + 4 * dc) >> 2
+def ffe_sum(x, pp_pre, dc):
+    return (16 * x + pp_pre + 4 * dc) >> 2
 
 
 def slicer_thresholds(h1, level, mode):
@@ -157,9 +158,7 @@ class Stage:
     valid: bool = False
     margin: int = 0
     x: list = field(default_factory=lambda: [0] * SYMBOLS)
-    x_left: int = 0
     pp_pre: list = field(default_factory=lambda: [0] * SYMBOLS)
-    pp_post: list = field(default_factory=lambda: [0] * SYMBOLS)
     y: list = field(default_factory=lambda: [0] * SYMBOLS)
     tables: list = field(default_factory=list)
     decisions: list = field(default_factory=lambda: [0] * SYMBOLS)
@@ -184,9 +183,7 @@ class Output:
 
 
 class LaneModel:
-    def __init__(self, ffe_taps=2, mode=0):
-        assert ffe_taps in (2, 3)
-        self.ffe_taps = ffe_taps
+    def __init__(self, mode=0):
         self.config = {address: reset for address, (reset, _) in CONFIG_REGISTERS.items()}
         self.pending_writes = []
         self.scan = None
@@ -203,12 +200,10 @@ class LaneModel:
             self.mode = mode
         base = PRESET_BASE[self.mode]
         self.accumulator = {}
-        for offset, name in enumerate(PRESET_ORDER):
+        for name, offset in PRESET_OFFSETS.items():
             _, bits, signed = LIVE_VALUES[name]
             raw = self.config[base + offset]
             self.accumulator[name] = (to_signed(raw, bits) if signed else raw) << 8
-        if self.ffe_taps == 2:
-            self.accumulator["c_post"] = 0
         self.phase = (self.config[base + 5] & 0x7F) << 9
         self.integrator = 0
         self.pd = 0
@@ -223,7 +218,7 @@ class LaneModel:
         self.r7 = Stage()
         self.r8 = Stage()
         self.select = 0
-        self.previous_tail = (0, 0, False)
+        self.previous_tail = (0, False)
         self.thresholds = slicer_thresholds(self.value("h1"), self.value("level"), self.mode)
         self.errors = None
         self.gradients = None
@@ -252,13 +247,15 @@ class LaneModel:
         if address in CONFIG_REGISTERS:
             return self.config[address]
         if address == ID:
-            return (self.ffe_taps << 8) | 0x01
+            return 0x0201
         if address == STATUS:
             return (self.adaptation_state() | self.mode << 2 | (self.scan is not None) << 4
                     | self.scan_done << 5 | self.scan_aborted << 6 | self.r8.valid << 7)
         for name, (live_address, bits, _) in LIVE_VALUES.items():
             if address == live_address:
                 return self.value(name) & ((1 << bits) - 1)
+        if address == C_POST:
+            return 0
         if address == THRESHOLD_HIGH:
             return (2 * self.value("level")) & 0x3FF
         if address == TR_PHASE:
@@ -280,7 +277,6 @@ class LaneModel:
     def clock(self, samples, margin=0, valid=True):
         mode = self.mode
         c_pre = self.value("c_pre")
-        c_post = self.value("c_post") if self.ffe_taps == 3 else 0
         h1 = self.value("h1")
         level = self.value("level")
         dc = self.value("dc")
@@ -293,7 +289,7 @@ class LaneModel:
             select = r7.tables[31][self.select]
         else:
             select = 0
-        previous_tail = (self.r8.decisions[30], self.r8.decisions[31], self.r8.valid)
+        previous_tail = (self.r8.decisions[31], self.r8.valid)
 
         # R5 to R7 speculative slicers and resolution
         r4 = self.r4
@@ -307,17 +303,14 @@ class LaneModel:
         # R3 and R4 feed-forward equalizer
         r3 = self.r3
         r4_next = Stage(valid=r3.valid, margin=r3.margin)
-        r4_next.y = [ffe_sum(r3.x[k], r3.pp_pre[k], r3.pp_post[k], dc) for k in range(SYMBOLS)]
+        r4_next.y = [ffe_sum(r3.x[k], r3.pp_pre[k], dc) for k in range(SYMBOLS)]
         r2 = self.r2
         r3_next = Stage(valid=r2.valid, margin=r2.margin, x=r2.x)
         right = r2.x[1:] + [self.r1.x[0]]
-        left = [r2.x_left] + r2.x[:-1]
         r3_next.pp_pre = [c_pre * v for v in right]
-        r3_next.pp_post = [c_post * v for v in left]
 
         # R1 and R2 capture
-        r2_next = Stage(valid=self.r1.valid, margin=self.r1.margin, x=self.r1.x,
-                        x_left=r2.x[31] if r2.valid else 0)
+        r2_next = Stage(valid=self.r1.valid, margin=self.r1.margin, x=self.r1.x)
         if isinstance(samples, int):
             samples = unpack_samples(samples)
         r1_next = Stage(valid=valid, margin=margin & 0xFFFFFFFF, x=list(samples))
@@ -353,10 +346,10 @@ class LaneModel:
                       self.interp_code(), self.margin_phase, self.margin_offset, reports)
 
     def neighbours(self):
-        d30, d31, valid = self.previous_tail
+        d31, valid = self.previous_tail
         if not valid:
-            d30 = d31 = 0
-        return [d30, d31] + self.r8.decisions
+            d31 = 0
+        return [d31] + self.r8.decisions
 
     def word_errors(self, h1, level):
         r8 = self.r8
@@ -368,17 +361,16 @@ class LaneModel:
         rca = self.config[RCA_TARGET]
         errors = []
         for k in TAPPED:
-            dk = d[k + 2]
+            dk = d[k + 1]
             target = rca * symbol_sign(dk) if startup else level * feedback[dk]
-            errors.append(sign(r8.y[k] - h1 * feedback[d[k + 1]] - target))
+            errors.append(sign(r8.y[k] - h1 * feedback[d[k]] - target))
         return {
             "valid": True,
             "startup": startup,
             "e": errors,
-            "next": [symbol_sign(d[k + 3]) for k in TAPPED],
-            "current": [symbol_sign(d[k + 2]) for k in TAPPED],
-            "previous": [symbol_sign(d[k + 1]) for k in TAPPED],
-            "second": [symbol_sign(d[k]) for k in TAPPED],
+            "next": [symbol_sign(d[k + 2]) for k in TAPPED],
+            "current": [symbol_sign(d[k + 1]) for k in TAPPED],
+            "previous": [symbol_sign(d[k]) for k in TAPPED],
         }
 
     def word_gradients(self):
@@ -390,7 +382,6 @@ class LaneModel:
             "valid": True,
             "startup": errors["startup"],
             "c_pre": sum(a * b for a, b in zip(e, errors["next"])),
-            "c_post": sum(a * b for a, b in zip(e, errors["second"])),
             "h1": sum(a * b for a, b in zip(e, errors["previous"])),
             "level": sum(a * b for a, b in zip(e, errors["current"])),
             "dc": sum(e),
@@ -399,14 +390,11 @@ class LaneModel:
     def apply_update(self, gradients):
         steps = {
             "c_pre": -self.config[STEP_FFE],
-            "c_post": -self.config[STEP_FFE],
             "h1": self.config[STEP_DFE],
             "level": self.config[STEP_LEVEL],
             "dc": -self.config[STEP_DC],
         }
         for name, step in steps.items():
-            if name == "c_post" and self.ffe_taps == 2:
-                continue
             if name == "level" and gradients["startup"]:
                 continue
             g = gradients[name]
@@ -427,7 +415,7 @@ class LaneModel:
         d = self.neighbours()
         pd = 0
         for k in TAPPED:
-            before, first, second = d[k + 1], d[k + 2], d[k + 3]
+            before, first, second = d[k], d[k + 1], d[k + 2]
             e0 = sign(r8.y[k] - level * feedback[first] - target * feedback[before])
             e1 = sign(r8.y[k + 1] - level * feedback[second] - target * feedback[first])
             pd += (symbol_sign(first) * e1 - symbol_sign(second) * e0) // 2
@@ -506,7 +494,7 @@ class LaneModel:
                 self.phase = (data & 0x7F) << 9
             else:
                 for name, (live_address, bits, signed) in LIVE_VALUES.items():
-                    if address == live_address and not (name == "c_post" and self.ffe_taps == 2):
+                    if address == live_address:
                         raw = data & ((1 << bits) - 1)
                         self.accumulator[name] = (to_signed(raw, bits) if signed else raw) << 8
         self.pending_writes = []

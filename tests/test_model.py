@@ -10,7 +10,7 @@ import gen_cases  # noqa: E402
 import rxeq_lane_model as lane_model  # noqa: E402
 import rxeq_top_model as top_model  # noqa: E402
 from channel import Channel  # noqa: E402
-from rxeq_lane_model import (CONTROL, FEEDBACK_LEVEL, PRESET_ORDER, STEP_DC, STEP_DFE, STEP_FFE, STEP_LEVEL,  # noqa: E402
+from rxeq_lane_model import (CONTROL, FEEDBACK_LEVEL, LIVE_VALUES, STEP_DC, STEP_DFE, STEP_FFE, STEP_LEVEL,  # noqa: E402
                              TR_POST_TARGET, LaneModel, accumulator_limits, candidate, ffe_sum, prefix_maps,
                              sign, slicer_thresholds, symbol_sign)
 
@@ -20,10 +20,10 @@ CASES_DIRECTORY = os.path.join(os.path.dirname(__file__), "cases")
 # hand-worked arithmetic
 
 def test_ffe_sum():
-    # (16*5 + (-4)*(-3) + 3*7 + 4*(-2)) >>> 2 = 105 >>> 2 = 26
-    assert ffe_sum(5, -4 * -3, 3 * 7, -2) == 26
-    # (-80 - 12 - 21 + 4) >>> 2 = -109 >>> 2 = -28, rounded toward minus infinity
-    assert ffe_sum(-5, -4 * 3, 3 * -7, 1) == -28
+    # (16*5 + (-3)*(-3) + 4*(-2)) >>> 2 = 81 >>> 2 = 20
+    assert ffe_sum(5, -3 * -3, -2) == 20
+    # (-80 - 9 + 4) >>> 2 = -85 >>> 2 = -22, rounded toward minus infinity
+    assert ffe_sum(-5, -3 * 3, 1) == -22
 
 
 def test_slicer_decision():
@@ -53,7 +53,7 @@ def test_accumulator_saturation():
     assert (low, high) == (-4096, 4095)
     lane.accumulator["c_pre"] = low + 8
     lane.accumulator["level"] = 0
-    gradients = {"valid": True, "startup": False, "c_pre": 3, "c_post": 0, "h1": 0, "level": -5, "dc": 0}
+    gradients = {"valid": True, "startup": False, "c_pre": 3, "h1": 0, "level": -5, "dc": 0}
     lane.apply_update(gradients)
     assert lane.accumulator["c_pre"] == low
     assert lane.value("c_pre") == -16
@@ -63,7 +63,7 @@ def test_accumulator_saturation():
 def test_write_wins_over_update():
     lane = LaneModel()
     lane.config[STEP_DFE] = 64
-    lane.gradients = {"valid": True, "startup": False, "c_pre": 0, "c_post": 0, "h1": 4, "level": 0, "dc": 2}
+    lane.gradients = {"valid": True, "startup": False, "c_pre": 0, "h1": 4, "level": 0, "dc": 2}
     lane.write(lane_model.H1, 5)
     lane.clock([0] * 32)
     assert lane.accumulator["h1"] == 5 << 8
@@ -71,8 +71,8 @@ def test_write_wins_over_update():
 
 
 def test_register_map_defaults():
-    lane = LaneModel(ffe_taps=3)
-    assert lane.read(lane_model.ID) == 0x0301
+    lane = LaneModel()
+    assert lane.read(lane_model.ID) == 0x0201
     assert lane.read(CONTROL) == 0x0005
     assert lane.read(lane_model.STATUS) == 1
     assert lane.read(lane_model.THRESHOLD_HIGH) == 64
@@ -81,7 +81,21 @@ def test_register_map_defaults():
     lane.apply_writes()
     assert lane.read(CONTROL) == 0x0007
     assert lane.read(lane_model.STATUS) & 3 == 3
-    assert LaneModel(ffe_taps=2).read(lane_model.ID) == 0x0201
+
+
+def test_post_cursor_registers():
+    # C_POST reads 0 and ignores writes, the post-cursor presets are stored and load nothing
+    lane = LaneModel()
+    lane.write(lane_model.C_POST, 0x000A)
+    lane.write(0x11, 0x00FD)
+    lane.write(0x19, 0x0003)
+    lane.write(CONTROL, 0x000D)
+    lane.apply_writes()
+    assert lane.is_mapped(lane_model.C_POST)
+    assert lane.read(lane_model.C_POST) == 0
+    assert lane.read(0x11) == 0x001D
+    assert lane.read(0x19) == 0x0003
+    assert lane.accumulator == LaneModel().accumulator
 
 
 # the register pipeline against a word-by-word restatement of the timing rules
@@ -90,7 +104,7 @@ def restated_lane(words, mode, steps, startup_len):
     feedback = FEEDBACK_LEVEL[mode]
     count = len(words)
     padded = words + [[0] * 32] * 8
-    accumulator = {"c_pre": 0, "c_post": 0, "h1": 0, "level": 32 << 8, "dc": 0}
+    accumulator = {"c_pre": 0, "h1": 0, "level": 32 << 8, "dc": 0}
     after_edge = {}
     updates = {}
     applied = 0
@@ -107,10 +121,10 @@ def restated_lane(words, mode, steps, startup_len):
     for edge in range(count + 8):
         if edge - 10 in updates:
             startup, gradients = updates[edge - 10]
-            for name in PRESET_ORDER:
+            for name in LIVE_VALUES:
                 if (name == "level" and startup) or not gradients[name]:
                     continue
-                direction = -1 if name in ("c_pre", "c_post", "dc") else 1
+                direction = -1 if name in ("c_pre", "dc") else 1
                 low, high = accumulator_limits(name)
                 accumulator[name] = min(high, max(low, accumulator[name] + direction * steps[name]
                                                   * sign(gradients[name])))
@@ -129,9 +143,8 @@ def restated_lane(words, mode, steps, startup_len):
         coefficients = values(n + 1)
         dc = values(n + 2)["dc"]
         x = padded[n]
-        left = [padded[n - 1][31] if n else 0] + x[:-1]
         right = x[1:] + [padded[n + 1][0]]
-        y = [ffe_sum(x[k], coefficients["c_pre"] * right[k], coefficients["c_post"] * left[k], dc) for k in range(32)]
+        y = [ffe_sum(x[k], coefficients["c_pre"] * right[k], dc) for k in range(32)]
         sliced = values(n + 2)
         thresholds = slicer_thresholds(sliced["h1"], sliced["level"], mode)
         word = []
@@ -149,7 +162,6 @@ def restated_lane(words, mode, steps, startup_len):
             e.append(sign(y[k] - now["h1"] * feedback[d[k + 1]] - target))
         updates[n] = (startup, {
             "c_pre": sum(e[j] * symbol_sign(d[4 * j + 3]) for j in range(8)),
-            "c_post": sum(e[j] * symbol_sign(d[4 * j]) for j in range(8)),
             "h1": sum(e[j] * symbol_sign(d[4 * j + 1]) for j in range(8)),
             "level": sum(e[j] * symbol_sign(d[4 * j + 2]) for j in range(8)),
             "dc": sum(e),
@@ -166,13 +178,12 @@ def restated_lane(words, mode, steps, startup_len):
 @pytest.mark.parametrize("mode", [0, 1])
 def test_pipeline_matches_restatement(mode):
     # large steps move every value at almost every edge, so a value read one edge early or late shows up
-    steps = {"c_pre": 128, "c_post": 96, "h1": 160, "level": 64, "dc": 48}
+    steps = {"c_pre": 128, "h1": 160, "level": 64, "dc": 48}
     channel = Channel(mode, gen_cases.CURSORS, 1.5, 0.1, 400, seed=7)
     words = [channel.word(n, 0)[0] for n in range(400)]
-    lane = LaneModel(ffe_taps=3, mode=mode)
+    lane = LaneModel(mode=mode)
     for address, name in ((STEP_FFE, "c_pre"), (STEP_DFE, "h1"), (STEP_LEVEL, "level"), (STEP_DC, "dc")):
         lane.config[address] = steps[name]
-    steps["c_post"] = steps["c_pre"]
     lane.config[lane_model.STARTUP_LEN] = 40
     results = lane_model.run_words(lane, words)
     expected = restated_lane(words, mode, steps, 40)
@@ -185,7 +196,7 @@ def settle(post_target, words=2500):
     writes = gen_cases.CONVERGED_A[:5] + [(0x15, 33), (lane_model.STARTUP_LEN, 1), (TR_POST_TARGET, post_target),
                                           (CONTROL, 0x000D)]
     case = dict(name="settle", mode=0, words=words, skew=0.0, noise=0.7, seed=21, writes=writes)
-    lane, channel, _, expected = gen_cases.run_case(case, gen_cases.LANE_FFE_TAPS)
+    lane, channel, _, expected = gen_cases.run_case(case)
     codes = np.array([entry >> 64 for entry in expected])
     errors = [gen_cases.symbol_errors(channel, i, gen_cases.decisions_of(entry)) for i, entry in enumerate(expected)]
     return lane, codes, errors
@@ -268,7 +279,7 @@ def test_top_lane_access():
 
 @pytest.mark.parametrize("case", gen_cases.CASES, ids=[case["name"] for case in gen_cases.CASES])
 def test_vectors_reproduce(case):
-    _, _, stimulus, expected = gen_cases.run_case(case, gen_cases.LANE_FFE_TAPS)
+    _, _, stimulus, expected = gen_cases.run_case(case)
     for suffix, entries, digits in ((".stim", stimulus, 56), (".exp", expected, 18)):
         with open(os.path.join(CASES_DIRECTORY, case["name"] + suffix)) as handle:
             lines = handle.read().splitlines()
