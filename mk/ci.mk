@@ -12,6 +12,4 @@ top-synth-ci:
 		VERILOG_FILES="$(addprefix $(CURDIR)/,$(TOP_RTL))" \
 		$(CURDIR)/$(TOP_CI)/orfs/results/asap7/rxeq_top/base/1_2_yosys.v 2>&1 | tee $(TOP_CI)/1_synth.log; \
 		test $${PIPESTATUS[0]} -eq 0
-	# yosys writes the lane's default parameter on each black-box instance, which sta reads as a syntax error
-	perl -0pe 's/rxeq_lane #\(\s*\.FFE_TAPS\([^)]*\)\s*\)/rxeq_lane/g' \
-		$(TOP_CI)/orfs/results/asap7/rxeq_top/base/1_2_yosys.v > $(TOP_CI)/1_synth.v
+	cp $(TOP_CI)/orfs/results/asap7/rxeq_top/base/1_2_yosys.v $(TOP_CI)/1_synth.v
