@@ -37,9 +37,6 @@ scan_in                      in    6     scan_clk     chain inputs
 scan_out                     out   6     scan_clk     chain outputs
 =========================== ===== ===== ============ ===================================================================
 
-The lane has one parameter, ``FFE_TAPS``. It is 2 (pre-cursor and main taps), the count chosen at the first synthesis.
-With 3 the lane adds the post-cursor tap.
-
 Every valid/ready link transfers a flit at a rising ``core_clk`` edge at which both valid and ready are high. A sender holds
 its flit and valid until the transfer.
 
@@ -83,32 +80,32 @@ All registers are 16 bits wide, in the rx domain. Unused bits read 0 and ignore 
 ======= ===================== ===== ========= ==========================================================================
 address name                  type  reset     content
 ======= ===================== ===== ========= ==========================================================================
-0x00    ID                    RO    0x0201    bits 11:8 ``FFE_TAPS``, bits 7:0 0x01
+0x00    ID                    RO    0x0201    bits 11:8 FFE tap count (2), bits 7:0 0x01
 0x01    CONTROL               RW    0x0005    0 ``adapt_enable``, 1 ``adapt_freeze``, 2 ``tr_enable``, 3 ``adapt_restart``
                                               (writing 1 restarts adaptation from the presets, reads 0)
 0x02    STATUS                RO              1:0 adaptation state (0 idle, 1 start-up, 2 tracking, 3 frozen),
                                               2 current mode, 3 rate switch in progress, 4 scan running, 5 scan done,
                                               6 scan aborted, 7 ``dec_valid``
 0x03    STARTUP_LEN           RW    256       words of start-up updates
-0x04    STEP_FFE              RW    16        bits 7:0, accumulator step of ``c_pre`` and ``c_post``
+0x04    STEP_FFE              RW    16        bits 7:0, accumulator step of ``c_pre``
 0x05    STEP_DFE              RW    16        bits 7:0, step of ``h1``
 0x06    STEP_LEVEL            RW    16        bits 7:0, step of ``level``
 0x07    STEP_DC               RW    16        bits 7:0, step of ``dc``
 0x08    RCA_TARGET            RW    80        bits 9:0, start-up target in y units
 0x10    PRESET_A_C_PRE        RW    0         bits 4:0, signed
-0x11    PRESET_A_C_POST       RW    0         bits 4:0, signed
+0x11    PRESET_A_C_POST       RW    0         bits 4:0, read back and used by nothing (the lane has no post-cursor tap)
 0x12    PRESET_A_H1           RW    0         bits 6:0, signed
 0x13    PRESET_A_LEVEL        RW    32        bits 7:0
 0x14    PRESET_A_DC           RW    0         bits 6:0, signed
 0x15    PRESET_A_PHASE        RW    0         bits 6:0, interpolator code
 0x18    PRESET_B_C_PRE        RW    0         as 0x10 to 0x15, for mode B
-0x19    PRESET_B_C_POST       RW    0
+0x19    PRESET_B_C_POST       RW    0         as 0x11
 0x1A    PRESET_B_H1           RW    0
 0x1B    PRESET_B_LEVEL        RW    32
 0x1C    PRESET_B_DC           RW    0
 0x1D    PRESET_B_PHASE        RW    0
 0x20    C_PRE                 RW              live value, bits 4:0
-0x21    C_POST                RW              live value, bits 4:0 (reads 0 and ignores writes when ``FFE_TAPS`` is 2)
+0x21    C_POST                RO    0         reads 0 (no post-cursor tap)
 0x22    H1                    RW              live value, bits 6:0
 0x23    LEVEL                 RW              live value, bits 7:0
 0x24    DC                    RW              live value, bits 6:0

@@ -48,7 +48,7 @@ Quantities and their units:
 quantity        width    meaning                                        range
 =============== ======== ============================================= ==============
 x               6 s      ADC sample, one LSB                            -32 to 31
-c_pre, c_post   5 s      FFE taps, units of 1/16                        -16 to 15
+c_pre           5 s      FFE pre-cursor tap, units of 1/16              -16 to 15
 dc              7 s      DC offset, units of y                          -64 to 63
 y               10 s     FFE output, units of 1/4 sample LSB            -512 to 511
 h1              7 s      DFE tap, y units per unit of L                 -64 to 63
@@ -70,16 +70,16 @@ register edge     content (for word n)
 ======== ======== ======================================================================================
 R1       n        ``afe_sample`` and ``afe_margin`` as received, and the word's valid bit
 R2       n+1      word n, and ``x(n-1, 31)`` when word n-1 was valid, else 0
-R3       n+2      ``x(k)``, ``pp_pre(k) = c_pre * x(k+1)`` and ``pp_post(k) = c_post * x(k-1)``
-R4       n+3      ``y(k) = (16*x(k) + pp_pre(k) + pp_post(k) + 4*dc) >>> 2``
+R3       n+2      ``x(k)`` and ``pp_pre(k) = c_pre * x(k+1)``
+R4       n+3      ``y(k) = (16*x(k) + pp_pre(k) + 4*dc) >>> 2``
 R5       n+4      four candidate indices per symbol, one for each index of the previous symbol
 R6       n+5      partial compositions of the symbol maps (the design's choice)
 R7       n+6      prefix maps ``P(k)``: the index of symbol k for each index of word n-1's last symbol
 R8       n+7      ``dec_data`` and ``dec_valid``, and the select state ``s``
 ======== ======== ======================================================================================
 
-``x(n, 32)`` is read from R1 while R2 holds word n. With ``FFE_TAPS`` = 2 the post-cursor tap is absent and ``c_post`` reads
-as 0. Each register uses the coefficients as they stand before its edge.
+The FFE has the pre-cursor tap and the unity main tap, and the DFE tap takes the first post-cursor. ``x(n, 32)`` is read
+from R1 while R2 holds word n. Each register uses the coefficients as they stand before its edge.
 
 Speculative slicers
 ~~~~~~~~~~~~~~~~~~~
@@ -130,14 +130,13 @@ gradients are the sums over its eight tapped symbols
 value        gradient g                   update when g is not 0                        phases
 ============ ============================ ============================================ ============
 c_pre        sum of e(k)*sn(d(k+1))       ``acc -= step_ffe * sgn(g)``                 both
-c_post       sum of e(k)*sn(d(k-2))       ``acc -= step_ffe * sgn(g)``                 both
 h1           sum of e(k)*sn(d(k-1))       ``acc += step_dfe * sgn(g)``                 both
 level        sum of e(k)*sn(d(k))         ``acc += step_level * sgn(g)``               decision-directed
 dc           sum of e(k)                  ``acc -= step_dc * sgn(g)``                  both
 ============ ============================ ============================================ ============
 
-The pre-cursor tap is driven to cancel the correlation with the next symbol, the DFE tap the first post-cursor and the FFE
-post-cursor tap the second. ``h1`` and ``level`` in the error are the values before edge n+8.
+The pre-cursor tap is driven to cancel the correlation with the next symbol and the DFE tap the first post-cursor.
+``h1`` and ``level`` in the error are the values before edge n+8.
 
 Word n's errors are registered at edge n+8, its gradients at edge n+9, and its update is applied at edge n+10. Only valid
 words update, and only when the state was start-up or tracking before each of the edges n+8, n+9 and n+10 and no preset load
@@ -245,7 +244,7 @@ edge             action
 F                ``dec_valid`` is cleared, adaptation and timing recovery stop updating, a scan is aborted
 F+1              the clock select register changes
 F+1 to F+8       the switch hands over: the old clock gives one more rising edge, then the new clock runs
-F+8              presets of the new mode are loaded (``c_pre``, ``c_post``, ``h1``, ``level``, ``dc``,
+F+8              presets of the new mode are loaded (``c_pre``, ``h1``, ``level``, ``dc``,
                  ``phase`` with ``integrator`` 0), adaptation restarts, and the mode changes
 ================ ===========================================================================================
 

@@ -128,8 +128,9 @@ starts at the code loaded by the restart, so a wrap of the code slips or repeats
 with the sent symbols at the best of seven alignments (-3 to +3 symbols), and its decisions are taken from the port 8
 cycles after capture. The testbench fails a run unless ``dec_valid`` rises exactly 15 edges after it falls at the
 restart. The run list covers every mode A channel with ``pre`` 0.05 or 0.10, ``post1`` 0.25, 0.30 or 0.35, ``post2``
-0.08 and ``dc`` of 1.0, 1.5 or 2.0 LSB of either sign, four NRZ runs, and five further mode A starts from which a lane
-built with ``FFE_TAPS`` = 3 runs away to ``c_pre`` -16 and ``c_post`` +15.
+0.08 and ``dc`` of 1.0, 1.5 or 2.0 LSB of either sign, four NRZ runs, and five further mode A starts from which the
+three-tap lane, withdrawn from the RTL, ran away to ``c_pre`` -16 and ``c_post`` +15. ``check-acquisition-fault`` runs
+the check on a copy of ``rtl/`` patched back to that lane (``tests/faults/acquisition_three_taps.patch``).
 
 The gate-level rate_switch run of ``check-rate-switch`` takes its delays from the SDF that the check's timing session
 writes at each corner. The testbench then changes the AFE inputs as ``rx_clk_out`` rises and fails any word that
@@ -219,12 +220,13 @@ that the model shares would pass. The reset runs do not check the ``core_clk`` e
 reset and its release (Whanganui-RXEQ specification, Resets). They accept either an error or a normal response for a
 request that is outstanding when ``rx_rst_n`` falls or is taken in the 10 ns after the fall, and for one taken in the
 100 ns after the rise (at the top, from 20 ns before the rise). The lane's bench requires an error within the first six
-rx cycles after the rise of a reset of at least 10 ns. The cases are generated for ``FFE_TAPS`` = 2, the built value.
-Acquisition of timing recovery from other starting phases was run in the model alone (runs/lane_ffe_taps.rst), not in a
-testbench. The lane's bench never drives an adaptation accumulator into its clamps (10 branches of ``rxeq_adaptation``),
+rx cycles after the rise of a reset of at least 10 ns. Acquisition from preset phases other than 64 was run in the model
+alone (run records *Lane: FFE tap count at the first synthesis* and *Lane: the three-tap configuration withdrawn*), not
+in a testbench. The lane's bench never drives an adaptation accumulator into its clamps (8 branches of
+``rxeq_adaptation``),
 and never reaches the register access state machine's default state, a
 restart that the sequencer takes outside a rate switch, or the reset synchronizers' test_mode bypass. These are the
-misses in the lane's coverage figure (``signoff run --only coverage``: 773 of 797 lines, 408 of 422 branches).
+misses in the lane's coverage figure (``signoff run --only coverage``: 759 of 779 lines, 398 of 410 branches).
 
 The rule for a request taken at E2 or E3 of a core reset rests on the request's FIFO pointer and the reset flag
 passing their two-stage synchronizers in the same cycle, as they do in zero-delay simulation. In silicon either may
@@ -233,7 +235,6 @@ resolve one cycle later, so the rule holds for the RTL and its netlists, not for
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ``a424521``, its last change, which brought the lanes' scan outputs to the
-top's ports. Scan flip-flops, chains, clock trees and buffers are added by the flow and change no RTL file. From the
+The RTL of both levels was frozen at commit ``a424521``, which brought the lanes' scan outputs to the top's ports. Scan flip-flops, chains, clock trees and buffers are added by the flow and change no RTL file. From the
 freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in
 the run record that calls for it, and CI measures coverage at both levels (at least 90% of lines and branches).
