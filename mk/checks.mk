@@ -17,7 +17,7 @@ TOP_CHAINS ?= $(TOP)/scan_chains.txt
 	check-clock-tree-lane check-clock-tree-top check-flat-timing check-faults check-reset-x-fault \
 	check-scan-shift-fault check-rate-switch-fault check-rate-switch-lane-fault check-slvt-fault check-clock-tree-fault \
 	check-flat-timing-fault check-reset-bypass check-reset-bypass-fault check-rate-switch-top \
-	check-rate-switch-top-fault check-acquisition
+	check-rate-switch-top-fault check-acquisition check-acquisition-fault
 
 OWN_CHECKS := check-reset-x check-scan-shift check-rate-switch check-rate-switch-top check-slvt check-clock-tree \
 	check-flat-timing check-reset-bypass check-acquisition
@@ -168,6 +168,13 @@ check-flat-timing-fault:
 		scripts/check_flat_timing.sh $(TOP_NETLIST) $(LANE_NETLIST) $(TOP_SPEF) $(CHECKS)/faults/missing.spef
 
 # rst without its bypass
+# the three-tap lane, which the patch restores, runs away from some of the check's channels
+check-acquisition-fault:
+	rm -rf $(CHECKS)/faults/acquisition && mkdir -p $(CHECKS)/faults/acquisition && cp -r rtl $(CHECKS)/faults/acquisition/
+	patch -s -p1 -d $(CHECKS)/faults/acquisition < tests/faults/acquisition_three_taps.patch
+	NUM_CORES=$(CHECK_THREADS) CHECK_WORK=$(CHECKS)/faults/acquisition/work scripts/expect_fail.sh "^FAIL acquisition:" \
+		scripts/check_acquisition.sh $(CHECKS)/faults/acquisition/rtl
+
 check-reset-bypass-fault:
 	rm -rf $(CHECKS)/faults/reset_bypass && mkdir -p $(CHECKS)/faults/reset_bypass/rtl
 	cp rtl/rxeq_reset_sync.sv $(CHECKS)/faults/reset_bypass/rtl/

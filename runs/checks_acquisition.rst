@@ -23,11 +23,12 @@ symbol (17 runs), two (one run) or four (one run), and the unwrapped code ended 
 the port. In the run traced (mode A, ``pre`` 0.05, ``post1`` 0.30, ``dc`` 1.0, seed 1) the code fell from 64 through
 the wrap between cycles 1,000 and 1,250 after the restart and settled near 84 by cycle 3,000.
 
-Three taps
-----------
+Damaged input
+-------------
 
-A scratch copy of ``rtl/`` with the default of ``FFE_TAPS`` in ``rxeq_lane.sv`` changed to 3 was run through the same
-script (``CHECK_WORK`` in the build folder, the copy as RTL_DIR). It failed 7 of the 45 runs:
+``make check-acquisition-fault`` copies ``rtl/`` into the build folder and applies
+``tests/faults/acquisition_three_taps.patch``, which restores the three-tap lane that the RTL no longer offers (run
+record *Lane: the three-tap configuration withdrawn*). The check failed on the copy in 7 of the 45 runs:
 
 .. code-block:: text
 
@@ -39,8 +40,8 @@ Six of them ran away: ``c_pre`` reached -16 and ``c_post`` +15, ``level`` grew t
 the code upward through 82 to 102 whole turns, so every counted word was in error. The seventh ended with ``c_pre`` 0 and
 ``c_post`` -3 and one wrong symbol.
 
-The runaway starts were chosen from a sweep of both tap counts over every mode A channel of the family with seeds 1 to
-10, and four mode B channels with seeds 1 to 5:
+The runaway starts were chosen from a trial of both tap counts, before the three-tap configuration was withdrawn, over
+every mode A channel of the family with seeds 1 to 10, and four mode B channels with seeds 1 to 5:
 
 ================ ========== ============= ===========================================
 channel          starts     two taps      three taps
