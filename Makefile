@@ -211,7 +211,7 @@ lane-abstract: $(LANE)/6_final.odb
 	done
 
 # top synthesis, with the lane and the SRAM as macros
-# the lane's own RTL stays out, or its parameter would be passed to the Liberty cell that stands in for it.
+# the lane's own RTL stays out, so that its Liberty cell stands in for it.
 .PHONY: top top-synth top-floorplan top-scan-replace top-pdn top-global-place top-scan-stitch top-place top-timing \
 	top-picture top-layout-picture top-check-floorplan top-cts top-repair top-global-route top-route top-eco \
 	top-eco-route top-hold-round top-hold-route top-final top-gds top-bumps
@@ -530,7 +530,9 @@ $(VIEWS)/README.txt: $(LANE_HANDOFF) $(TOP_HANDOFF) $(call stamp,$(HANDOFF_SDC))
 
 # both levels to GDS, signoff at each level and every own check, with one result line each
 # the whole run takes hours. with --record, signoff rewrites runs/signoff.csv, which must then be committed.
+# KEEP_SYNTH=1 keeps the built databases (scripts/signoff_all.sh).
 SIGNOFF_RECORD ?= 1
+KEEP_SYNTH ?= 0
 
 # own checks in five streams beside the lane's sign-off run, the longest (flat timing, the rate-switch benches and the
 # faults) in streams of their own
@@ -539,7 +541,7 @@ SIGNOFF_STREAMS = "check-flat-timing" "check-clock-tree check-scan-shift" "check
 	lane-check-floorplan top-check-floorplan" "check-faults"
 
 signoff:
-	RECORD=$(SIGNOFF_RECORD) scripts/signoff_all.sh $(SIGNOFF_STREAMS)
+	RECORD=$(SIGNOFF_RECORD) KEEP_SYNTH=$(KEEP_SYNTH) scripts/signoff_all.sh $(SIGNOFF_STREAMS)
 
 include mk/checks.mk
 include mk/ci.mk

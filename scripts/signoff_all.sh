@@ -6,6 +6,14 @@
 cd "$(dirname "$0")/.."
 record=${RECORD:-1}
 cores=${NUM_CORES:-8}
+
+# KEEP_SYNTH=1 judges the databases in build/ at this checkout's RTL without redoing synthesis or any later stage,
+# for an RTL change that leaves the built logic as it is. Sign-off's equivalence check then compares the RTL with the
+# kept netlists.
+make_options=()
+if [ "${KEEP_SYNTH:-0}" = 1 ]; then
+  make_options=(-o build/flow/rxeq_lane/1_synth.v -o build/flow/rxeq_top/1_synth.v)
+fi
 logs=build/signoff_all
 rm -rf $logs
 mkdir -p $logs
@@ -36,17 +44,17 @@ judge() {
 # own checks beside the lane's sign-off run. the top's sign-off run comes last and alone, because its levels check
 # reads the lane's verdict, and beside the own checks the kernel stopped it for memory.
 names+=(lane)
-item lane make lane
+item lane make "${make_options[@]}" lane
 names+=(signoff-rxeq_lane)
 item signoff-rxeq_lane judge rxeq_lane $((cores / 2)) &
 names+=(top)
-item top make top
+item top make "${make_options[@]}" top
 
 names+=(views)
-item views make views &
+item views make "${make_options[@]}" views &
 for stream in "$@"; do
   names+=($stream)
-  (for target in $stream; do item $target make $target; done) &
+  (for target in $stream; do item $target make "${make_options[@]}" $target; done) &
 done
 wait
 
