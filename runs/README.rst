@@ -121,6 +121,8 @@ Records:
 * ``top_core_clock_tree.rst`` (run 43): the core_clk tree's balance traced on run 42, cluster buffers under the register
   taps, SRAM taps on the spine, the balance's parasitics read again after every pass, and the lanes' scan_clk taps in
   the ECO stage.
+* ``lane_three_taps.rst``: the three-tap configuration, which ran away from its reset settings on mild channels,
+  withdrawn from the RTL, and the layouts of runs 41 and 43 judged again with the two-tap RTL.
 * ``lane_shift_gated_hops.rst``: shift timing through the lane's clock gates, with ``scan_en`` held at the scan
   flip-flops' SE pins, the hops of the gated registers at the tree stage of the CI lane, and the CI check without
   its waiver.
