@@ -18,7 +18,7 @@ module rxeq_ffe_column (
   end
 
   // r4 sum with dc offset
-  assign sum = 12'(x_r3 * 16) + 12'(pp_pre_r3) + 12'(dc * 4);
+  assign sum = 12'(x_r3 * 16) + 12'(dc * 4) + 12'(pp_pre_r3);
 
   always_ff @(posedge clk) begin
     y <= 10'(sum >>> 2);
