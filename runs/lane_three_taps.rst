@@ -59,8 +59,8 @@ The two-tap lane's logic
 ------------------------
 
 The removed code drove no output of the two-tap lane, so the layouts of runs 41 and 43 were kept and judged again with
-the new RTL by ``make signoff KEEP_SYNTH=1`` at commit de7e5e8, which treats both levels' synthesized netlists as
-current. Sign-off's rtl check compared that RTL with the routed lane:
+the new RTL by ``make signoff KEEP_SYNTH=1``, which treats both levels' synthesized netlists as current. It ran
+first at commit de7e5e8 and again at commit 4bcba60, after the FFE column change below. Sign-off's rtl check compared that RTL with the routed lane:
 
 .. code-block:: text
 
@@ -75,23 +75,38 @@ ran on the new RTL, the acquisition check too, and the other own checks on the k
 A new synthesis of the new RTL by the same flow is not the same netlist. With the modules' hierarchy kept, the earlier
 synthesis had kept logic whose only load was an input port that the two-tap module ignored: six flip-flops of column
 0's previous sample (``g_column[0].x_previous``), the muxes of the ``c_post`` presets and a tie cell. They are in the
-routed lane too, the flip-flops as scan flip-flops on their chains, and drive nothing else. Without them, and with some
-unchanged modules mapped differently, the new synthesis has 49,962 cells against 49,340 (4,792 flip-flops against
-4,798). It was not laid out. A synthesis of the top at the new commit, with run 43's lane views, gives run 43's netlist
+routed lane too, the flip-flops as scan flip-flops on their chains, and drive nothing else. Without them, and with
+some unchanged modules mapped differently, the new synthesis has 49,194 cells against 49,340 (4,792 flip-flops against
+4,798) and starts at 53.9% utilization on the lane's outline, as the built lane did. Its 32 FFE columns are the built
+lane's gate for gate. With the column's sum first written as ``x*16 + pp_pre + dc*4``, each column took 428 cells
+against 404, the lane started at 55.2%, and CI's floorplan check failed (target 54% within one point). The order
+``x*16 + dc*4 + pp_pre`` maps as before. The new synthesis was not laid out.
+A synthesis of the top at the new commit, with run 43's lane views, gives run 43's netlist
 line for line once the attribute lines are left out.
 
 =================================== ============================== ==============================
-item                                run 43 at commit c5ad13b       kept layouts at commit de7e5e8
+item                                run 43 at commit c5ad13b       kept layouts at commit 4bcba60
 =================================== ============================== ==============================
 lane sign-off                       SIGNOFF PASS, 27               SIGNOFF PASS, 27
 lane coverage, lines                773 of 797                     759 of 779
 lane coverage, branches             408 of 422                     398 of 410
 top sign-off                        SIGNOFF PASS, 29               SIGNOFF PASS, 29
-``make signoff`` items               16 passed, 0 failed            17 passed, 0 failed
+``make signoff`` items               16 passed, 0 failed            16 passed, 1 failed
 =================================== ============================== ==============================
 
-The seventeenth item is ``check-acquisition``. Every figure of ``runs/signoff.csv`` and of the own checks (clock trees,
-flat timing, scan shift, rate switch) came out as in run 43, since the databases are the same.
+The run at commit de7e5e8 ended with 17 passed and 0 failed, the seventeenth item being ``check-acquisition``. At
+commit 4bcba60 ``check-faults`` failed because the acquisition check's fault patch no longer applied to the reordered
+FFE column:
+
+.. code-block:: text
+
+   patch -s -p1 -d build/checks/faults/acquisition < tests/faults/acquisition_three_taps.patch
+   1 out of 2 hunks FAILED -- saving rejects to file rtl/rxeq_ffe_column.sv.rej
+
+With the patch regenerated (commit ceb078a), ``make check-faults`` passed alone on the same build, each of its ten
+fault runs failing as expected (the acquisition check 7 of 45). Every figure of ``runs/signoff.csv`` and of the own
+checks (clock trees, flat timing, scan shift, rate switch) came out as in run 43 in both runs, since the databases are
+the same.
 
 Not done
 --------

@@ -19,21 +19,21 @@ Figures come from runs 41 and 43 (runs/lane_repairs_channels.rst, runs/top_core_
 lane from an empty build folder with `make lane` and `make signoff` at commit 75c816e. Run 43 rebuilt the top from its
 clock tree stage at commit e0c98fb and from its ECO stage at commit c5ad13b (`make` with NUM_CORES = 8 and
 ROUTE_CORES = 12, over run 42's placement, whose sources are unchanged), and `make signoff` at commit c5ad13b judged
-both levels and ran every own check on that build. Commit de7e5e8 withdrew the lane's three-tap configuration, which
-no gate of the built lane uses, and `make signoff KEEP_SYNTH=1` at that commit judged the same databases against its
-RTL and ran every own check again (runs/lane_three_taps.rst). The top's figures rest on the lane's Liberty views and
+both levels and ran every own check on that build. Commits c7bbb55 and 4bcba60 withdrew the lane's three-tap
+configuration, which no gate of the built lane uses, and `make signoff KEEP_SYNTH=1` at commit 4bcba60 judged the same
+databases against its RTL and ran every own check again (runs/lane_three_taps.rst). The top's figures rest on the lane's Liberty views and
 the SRAM's typical-only Liberty, and are estimates where they depend on either.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 32 symbols/cycle, 64 Gb/s (A), 16 Gb/s (B) | 32, 64.0, 16.0 at both levels | lane and top workload runs |
 | latency, sample to decision | at most 10 rx cycles | 8 | lane and top workload runs |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (run 41, after the bench repair, again in runs 42 and 43, and at commit de7e5e8 with the two-tap RTL) | runs/signoff.csv, lane_three_taps.rst |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (run 41, after the bench repair, again in runs 42 and 43, and at commit 4bcba60 with the two-tap RTL) | runs/signoff.csv, lane_three_taps.rst |
 | lane setup and hold slack | at least 0 | setup +45.6 ps (func_a, SS), hold +9.8 ps (shift, FF), worst over every mode and corner, the hops of the registers behind the clock gates included | runs/signoff.csv |
 | shift scan hops of the lane's gated registers | at least 0 | into and out of the 112 registers behind the clock gates: setup +9,448.8 ps (SS), hold +10.6 ps (FF), on the routed lane without derates (run 41) | lane_repairs_channels.rst |
 | rx insertion, lane pin through the switch | at most 350 ps | 262.7 ps (func_a), 263.1 ps (func_b), 284.7 ps (shift), SS with derates (run 41) | check-clock-tree |
 | rx skew, each mode | at most 80 ps | 15.3 ps in each mode (run 41) | check-clock-tree |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 43, and again at commit de7e5e8) | top_core_clock_tree.rst, runs/signoff.csv |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 43, and again at commit 4bcba60) | top_core_clock_tree.rst, runs/signoff.csv |
 | top setup and hold slack | at least 0 | setup +47.7 ps, hold +18.0 ps, worst over every mode and corner (run 43) | runs/signoff.csv |
 | flat timing, top with eight lanes | at least 0 | every mode passes at SS and FF: setup at least +30.3 ps (func_a, SS), hold at least +9.7 ps (shift, FF) (run 43) | top_core_clock_tree.rst |
 | core_clk insertion and skew, flat | 600 ps, 100 ps | at SS with derates: 590.2 ps and 69.7 ps (func_a and func_b), 592.4 ps and 79.8 ps (shift) (run 43); the latest sinks are lane registers in every mode | top_core_clock_tree.rst |
@@ -45,7 +45,7 @@ the SRAM's typical-only Liberty, and are estimates where they depend on either.
 | static IR drop | 0.5% lane, 2.5% top | lane 0.235% (VDD) and 0.217% (VSS) (run 24, whose grid run 41 keeps); top 1.56% (VDD) and 1.51% (VSS) with the lanes' power counted, 195.3 mW in all (run 43) | runs/signoff.csv |
 | rate switch, narrowest pulse | at least 450 ps | at the switch's output in each lane inside the top, with each lane's delays from the flat design, 488 ps (SS) and 493 ps (FF) (run 43), and the lane bench passes in u_lane0 and u_lane7; 487 ps (SS) and 494 ps (FF) in the lane bench on run 27's routed netlist | checks_rate_switch.rst, checks_rate_switch_top.rst |
 | rate switch, decisions match again | within 2,000 cycles | from word 0 of the new mode, by edge F+15, in u_lane0 and u_lane7 inside the top at SS and FF (run 43) | checks_rate_switch_top.rst |
-| coverage, lines and branches | at least 90% | lane 97.4% and 97.1%; top's own modules 100% (commit de7e5e8) | signoff coverage |
+| coverage, lines and branches | at least 90% | lane 97.4% and 97.1%; top's own modules 100% (commit 4bcba60) | signoff coverage |
 | scan chains | lane six, top four, at most 1,000 each | lane 796 to 805 (run 41), each through one lockup latch from its rx to its core_clk flip-flops; the die's 52 chains shift through in 1,093 cycles (run 43) | check-scan-shift |
 | DRC, LVS | no error beyond a stock block's | lane (run 41) and top (run 43): sign-off's DRC and LVS pass, the router's count 0 | runs/signoff.csv |
 
@@ -70,7 +70,7 @@ Closed:
   lanes' clock gates pass `scan_clk` and the scan hops of the registers behind them are timed and repaired;
 * the top floorplan: every gap between macros in the row is at most 10 um, and the floorplan check measures all
   fifteen;
-* the lane: run 41 passes its sign-off run (SIGNOFF PASS, recorded, again in run 43 and at commit de7e5e8) and its
+* the lane: run 41 passes its sign-off run (SIGNOFF PASS, recorded, again in run 43 and at commit 4bcba60) and its
   own checks (scan shift through six chains, rx tree in every mode, SLVT, the rate switch inside the top);
 * the top's layout: run 43 is routed, repaired by its ECO stage and a last hold round in shift, routed again with no
   router fault and streamed, and its sign-off run passes (SIGNOFF PASS, 29 checks, recorded); flat timing of the top
@@ -78,15 +78,18 @@ Closed:
   shift of the die's 52 chains, the rate switch in every lane, the four-state reset run and the SLVT share;
 * the hand-off views (`make views`) of run 41's lane and run 43's top.
 
-Nothing is open: `signoff/pending` is empty. `make signoff KEEP_SYNTH=1` at commit de7e5e8, on the databases of runs
-41 and 43, ended with `signoff: 17 passed, 0 failed`, with `SIGNOFF PASS rxeq_lane: 27 passed` and `SIGNOFF PASS
-rxeq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`, and sign-off's rtl check proved the
-lane's 102 outputs of that commit's RTL equal to the kept netlists. The design is signed off on that run. The core_clk
-tree's closest margin is the insertion in shift, 7.6 ps under its limit, and its latest sinks in every mode are lane
-registers, which take their clock 15 to 23 ps later in the flat design than the lane's view gives the tree's balance
+Nothing is open: `signoff/pending` is empty. `make signoff KEEP_SYNTH=1` at commit 4bcba60, on the databases of runs
+41 and 43, gave `SIGNOFF PASS rxeq_lane: 27 passed` and `SIGNOFF PASS rxeq_top: 29 passed; not applicable: frozen,
+antenna, rebuilt, faults, record`, every own check passed, and sign-off's rtl check proved the lane's 102 outputs of
+that commit's RTL equal to the kept netlists. It ended with `signoff: 16 passed, 1 failed`, because `check-faults`
+stopped at the acquisition check's fault patch, which no longer applied to the reordered FFE column. With the patch
+regenerated (commit ceb078a), `make check-faults` passed alone on the same build, each of its ten fault runs failing
+as expected. The design is signed off on that run and that run of the faults. The core_clk tree's closest margin is
+the insertion in shift, 7.6 ps under its limit, and its latest sinks in every mode are lane registers, which take
+their clock 15 to 23 ps later in the flat design than the lane's view gives the tree's balance
 (runs/top_core_clock_tree.rst). The routed lane still holds six scan flip-flops and a few gates that fed only the
 withdrawn post-cursor tap and drive nothing else. A new synthesis of the present RTL leaves them out and gives a
-different netlist (49,962 cells), which has not been laid out, so `make` at this commit rebuilds both levels from
+different netlist (49,194 cells), which has not been laid out, so `make` at this commit rebuilds both levels from
 synthesis into a layout that has not been run (runs/lane_three_taps.rst).
 
 ![Routed top of run 43, signal metal](runs/top_layout.png)
@@ -131,8 +134,8 @@ checks, the top's synthesis with the lane as a black box, `signoff run --early` 
 `make signoff` takes several hours and is not part of CI. It passes `--record` to `signoff`, so runs/signoff.csv
 must be committed after it, and `SIGNOFF_RECORD=0` leaves that file alone. Flow stages are redone when the content of
 a source changes, not its date. `make signoff KEEP_SYNTH=1` builds nothing and judges the databases in build/ against
-the checkout's RTL, which is how commit de7e5e8 was signed off on a build of commit c5ad13b. The commits after it
-change only documents and CI.
+the checkout's RTL, which is how commit 4bcba60 was signed off on a build of commit c5ad13b. The commits after it
+change only documents, CI and the acquisition check's fault patch.
 
 ## Tools
 
