@@ -40,7 +40,7 @@ LANE_RTL ?= $(shell jq -r '.files[]' designs/rxeq_lane.json)
 TOP_RTL ?= $(shell jq -r '.files[]' designs/rxeq_top.json)
 
 .PHONY: lane lane-synth lane-floorplan lane-scan-replace lane-pdn lane-global-place lane-scan-stitch lane-place \
-	lane-cts lane-repair lane-global-route lane-route lane-final lane-clocks lane-gated-hops lane-timing lane-ci \
+	lane-cts lane-repair lane-global-route lane-route lane-eco lane-final lane-clocks lane-gated-hops lane-timing lane-ci \
 	lane-check-floorplan lane-picture lane-layout-picture lane-abstract
 
 lane: $(LANE)/6_final.gds
@@ -122,7 +122,11 @@ $(LANE)/6_1_global_route.odb: $(LANE)/5_cts.odb $(call stamp,flow/lane_global_ro
 $(LANE)/6_2_route.odb: $(LANE)/6_1_global_route.odb $(call stamp,flow/lane_route.tcl)
 	$(MAKE) lane-route
 
-$(addprefix $(LANE)/6_final.,odb def v spef) &: $(LANE)/6_2_route.odb $(call stamp,flow/lane_final.tcl)
+# the scan enable tree split where its extracted leaves near the slew limit, and the route of what that changed
+$(LANE)/6_3_eco.odb: $(LANE)/6_2_route.odb $(call stamp,flow/lane_eco.tcl constraints/rxeq_lane_func_a.sdc)
+	$(MAKE) lane-eco
+
+$(addprefix $(LANE)/6_final.,odb def v spef) &: $(LANE)/6_3_eco.odb $(call stamp,flow/lane_final.tcl)
 	$(MAKE) lane-final
 
 lane-global-route: $(LANE)/5_cts.odb
@@ -131,7 +135,10 @@ lane-global-route: $(LANE)/5_cts.odb
 lane-route: $(LANE)/6_1_global_route.odb
 	$(call OPENROAD,$(LANE),flow/lane_route.tcl,6_2_route)
 
-lane-final: $(LANE)/6_2_route.odb
+lane-eco: $(LANE)/6_2_route.odb
+	$(call OPENROAD,$(LANE),flow/lane_eco.tcl,6_3_eco)
+
+lane-final: $(LANE)/6_3_eco.odb
 	$(call OPENROAD,$(LANE),flow/lane_final.tcl,6_final)
 
 # GDS by KLayout from the final DEF, with the LEF paths of its technology file counted from the DEF's folder

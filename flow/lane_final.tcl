@@ -1,5 +1,5 @@
 source flow/platform.tcl
-read_db $::env(LEVEL_DIR)/6_2_route.odb
+read_db $::env(LEVEL_DIR)/6_3_eco.odb
 set block [ord::get_db_block]
 
 # fill every row
