@@ -35,7 +35,7 @@ read_sdc constraints/rxeq_lane_func_a.sdc
 # split scan enable leaf nets
 # every stage after placement holds scan_en and test_mode constant, and repair_design passes over a constant net, so
 # their buffer trees keep what placement gave them on estimated wires. in run 44 a leaf of 87 loads read 74 ps there
-# and 321 ps at FF on the extracted wires, whose pins have about a fifth more capacitance than at SS. a leaf net that
+# and 321 ps at FF on the extracted wires, where its SE pins have 14% more capacitance than at SS. a leaf net that
 # comes within 10% of the kit's 320 ps limit at either corner has its loads shared out among new buffers, at most 32
 # each, in strips along its longer side, each buffer at the centre of its strip.
 unset_case_analysis [get_ports {test_mode scan_en}]
@@ -109,16 +109,14 @@ if {$split == 0} {
 
 # only the new buffers move in legalization
 set locked {}
+set added {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-set locations {}
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
+  if {![dict exists $masters [$inst getName]]} {
+    lappend added $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
 foreach inst $locked {
@@ -128,16 +126,8 @@ check_placement -verbose
 global_connect
 
 # nets to route again
-# those on a new or moved cell, those whose pins changed, and the signal nets of the cells within 0.2 um of such a
-# cell in its row, so that the router finds access points on the cells beside a new buffer
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
-      || [dict get $locations $name] ne [$inst getLocation]} {
-    lappend moved $inst
-  }
-}
+# those whose pins changed, and the signal nets of the cells within 0.2 um of a new buffer in its row, so that the
+# router finds access points on the cells beside it
 set changed {}
 foreach net [$block getNets] {
   set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
@@ -146,7 +136,7 @@ foreach net [$block getNets] {
   }
 }
 set reach [expr {[$block getDbUnitsPerMicron] / 5}]
-foreach inst $moved {
+foreach inst $added {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $reach}]
   set x1 [expr {[$box xMax] + $reach}]
