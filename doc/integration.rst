@@ -7,10 +7,10 @@ eight hardened lanes (``rxeq_lane``) in a row along its south edge, the manageme
 to the lanes and eight eye-map engines, each with one ``fakeram_256x128``. The die is 1,385.59 by 104.49 um
 (144,780 um²) and the lane 139.27 by 87.21 um.
 
-The block is signed off. The lane of run 41 and the top of run 43, built on it, pass their sign-off runs and every
-check of the project's own, as the sign-off record gives them. Figures in these notes that name no run are read from
-run 41's lane and run 43's top. A figure that names an earlier run was not read again on runs 41 and 43, whose lane
-RTL, shift constraints, top floorplan, ``core_clk`` tree and ECO stage differ from that run's.
+The block is signed off. Run 45's lane and the top built on it pass their sign-off runs and every check of the
+project's own, as the sign-off record gives them. Figures in these notes that name no run are read
+from run 45's lane and top. A figure that names an earlier run was not read again on run 45, whose lane RTL, shift
+constraints, top floorplan, ``core_clk`` tree and ECO stages differ from that run's.
 
 Views
 -----
@@ -52,7 +52,7 @@ Pin map
 The top is placed unrotated (R0) with its south edge toward the AFE. Every signal pin lies on the south or north edge
 and is 0.096 um deep. Lane N's origin is at (107.568 + 147.312 N, 4.0) um, and each of its pins at the top stands on
 the x of the lane pin that it feeds, so lane N's pins are those of lane 0 moved east by 147.312 N um. The figures are
-read from run 43's final database.
+read from run 45's final database.
 
 =========== ========================= ===== ===== ============================================== =====================
 edge        interface                 pins  layer order, west to east                          x of lane 0, um
@@ -132,10 +132,10 @@ rx skew, each mode                                      80 ps   14.3 ps         
 ``laneN_rx_clk_out`` after ``laneN_rx_clk_b``, func_b           279.8 to 287.2 ps    142.8 to 146.4 ps 36, flat
 ``core_clk``, mean arrival at the management registers          602.6 ps             385.1 ps          28
 ``core_clk`` port skew at the management registers      100 ps  156.0 ps             55.6 ps           28
-``core_clk`` insertion, flat                            600 ps  590.2 ps, and        not measured      43, flat
-                                                                592.4 ps in shift
-``core_clk`` skew, flat                                 100 ps  69.7 ps, and         not measured      43, flat
-                                                                79.8 ps in shift
+``core_clk`` insertion, flat                            600 ps  580.9 ps, and        not measured      45, flat
+                                                                597.9 ps in shift
+``core_clk`` skew, flat                                 100 ps  63.2 ps, and         not measured      45, flat
+                                                                88.8 ps in shift
 ======================================================= ======= ==================== ================= ========
 
 The rx figures are the clock tree check's on the routed lane of run 24. Run 27 rebuilt that lane with the same
@@ -147,16 +147,17 @@ arrival less that mean. At SS the latest was ``u_encoder/source_ready[4]`` at 75
 and at TT the port skew was 93.0 ps, which passed. Run 33's sign-off run passes the port skew check, and its record
 gives no figure for it.
 
-The flat ``core_clk`` figures are the clock tree check's on run 43 with run 41's lane, at SS with derates, over the
-top's flip-flops, its eight SRAM clock pins and the ``core_clk`` registers of each lane (6,020 sinks). In ``func_a``
-and ``func_b`` (the same trees) the SRAM clock pins arrive from 520.5 to 535.7 ps, the top's 3,860 flip-flops from
-531.4 to 564.2 ps and the lanes' 2,152 registers from 539.5 to 590.2 ps. In ``shift`` the SRAM clock pins take
-``scan_clk`` from 512.6 to 527.8 ps, the top's flip-flops from 523.4 to 556.3 ps and the lanes' registers from 554.3
-to 592.4 ps. A lane's registers take their clock 15 to 23 ps later in the flat design than its view's clock tree paths
-give, so the lanes, which the tree is balanced on through their views, are the latest sinks in every mode.
+The flat ``core_clk`` figures are the clock tree check's on run 45, at SS with derates, over the top's flip-flops,
+its eight SRAM clock pins and the ``core_clk`` registers of each lane (6,020 sinks). In ``func_a`` and ``func_b``
+(the same trees) the SRAM clock pins arrive from 517.7 to 536.9 ps, the top's 3,860 flip-flops from 528.8 to
+569.6 ps and the lanes' 2,152 registers from 546.4 to 580.9 ps. In ``shift`` the SRAM clock pins take ``scan_clk``
+from 509.1 to 528.3 ps, the top's flip-flops from 520.2 to 561.0 ps and the lanes' registers from 554.3 to 597.9 ps,
+2.1 ps under the limit. In run 43 a lane's registers took their clock 15 to 23 ps later in the flat design than its
+view's clock tree paths gave, and in run 45 too the lanes, which the tree is balanced on through their views, are the
+latest sinks in every mode.
 
 The ``core_clk`` pin is at the north centre (x = 670.3 um) and feeds the AO22 test mux (``u_core_clock_mux/u_mux``)
-alone. The flow places the mux in the middle of the span of the tree's taps, 24 um east of the pin, so that the spine
+alone. The flow places the mux in the middle of the span of the tree's taps, 21 um east of the pin, so that the spine
 has six stages each way. The mux's output drives a spine of BUFx16f stages about 105 um apart, east and west of the
 mux along the strip north of the lanes. Every leaf takes the spine stage nearest to it through a tap buffer of its own:
 one on each lane's ``core_clk`` pin, one on each SRAM's clock pin and one on each group of the top's registers (at
@@ -173,7 +174,8 @@ core side, which is 33 ps longer than from ``core_clk`` because the lane's ``sca
 its south edge. The ECO stage sets the lanes' ``scan_clk`` chains once more on the extracted wires, centred on the
 top's flip-flops.
 
-Run 43 was built with every one of these steps, and sign-off's routing and LVS checks find its layout clean. Run 28,
+Runs 43 and 45 were built with every one of these steps, and sign-off's routing and LVS checks find their layouts
+clean. Run 28,
 whose figures at the management registers are kept above because no later record gives them, was built with an earlier
 form of the tree. Its mux stood where placement left it, at x = 750.6 um, 63.5 um east of the pin, and its spine had
 seven stages west of the mux and six east of it, feeding 30 register taps. Its delay chains were set on placement
@@ -332,10 +334,10 @@ Power
 -----
 
 The supply pins are the top's M9 straps, 1.6 um wide and running the die's height (y = 1.071 to 103.419 um), 28 for
-each rail at a 50 um pitch: VDD centred at x = 14.28 + 50 k um and VSS at x = 11.08 + 50 k um, k = 0 to 27 (run 43's
+each rail at a 50 um pitch: VDD centred at x = 14.28 + 50 k um and VSS at x = 11.08 + 50 k um, k = 0 to 27 (run 45's
 final database). The die top meets every strap of each rail with its bumps.
 
-The static drop of runs 33 and 36 was taken with each rail fed at the 174 points of the sign-off configuration, on every M9
+The static drop of runs 33, 36 and 45 was taken with each rail fed at the 174 points of the sign-off configuration, on every M9
 strap in two bump rows centred at y = 27.245 and 77.245 um, each bump feeding its strap at three points 8 um apart for
 a pad about 16 um across. Drop figures rest on that feed, and a die top that feeds fewer points needs the drop taken
 again. The drops of the two levels add, and the limit of 3% of the supply for each rail covers the path from the bumps
@@ -344,15 +346,17 @@ to every cell. Drop ahead of the bumps is the die top's.
 ========= ====== =========== ======================================= ==============================================
 level     share  at 0.70 V   path                                    measured
 ========= ====== =========== ======================================= ==============================================
-lane      0.5%   3.5 mV      its M6 straps to its cells              0.235% (VDD), 0.217% (VSS), run 27
-top       2.5%   17.5 mV     the bumps to the lanes' straps and to   1.84% (VDD), 1.67% (VSS), run 36, with the
-                             the top's cells                         lanes' power counted (196.3 mW in all)
+lane      0.5%   3.5 mV      its M6 straps to its cells              0.210% (VDD), 0.282% (VSS), run 45
+top       2.5%   17.5 mV     the bumps to the lanes' straps and to   1.57% (VDD), 1.52% (VSS), run 45, with the
+                             the top's cells                         lanes' power counted (196.0 mW in all)
 both      3.0%   21 mV
 ========= ====== =========== ======================================= ==============================================
 
-Run 36's sign-off run was made beside the lane's passing run on run 35's lane, so its power and drop figures count
-the lanes' current. Its worst drop lies over lane 3, 12.8 mV (VDD) at (635.985, 45.184) um and 11.7 mV (VSS) at
-(635.985, 47.8) um. Run 33, on the same grid, read the same percentages. Run 28's sign-off run found no sign-off run
+Run 45's sign-off run was made after the lane's passing run on the same lane, so its power and drop figures count
+the lanes' current. Its worst drop lies over lane 1, 11.0 mV (VDD) at (324.513, 45.184) um, and over lane 2, 10.6 mV
+(VSS) at (471.825, 47.8) um. Run 36's sign-off run was made beside the lane's passing run on run 35's lane, and read
+1.84% (VDD) and 1.67% (VSS) for 196.3 mW, worst over lane 3, 12.8 mV (VDD) at (635.985, 45.184) um and 11.7 mV (VSS)
+at (635.985, 47.8) um. Run 33, on the same grid, read the same percentages as run 36. Run 28's sign-off run found no sign-off run
 of the lane and took each lane at 0 W, so its 0.75% (VDD) and 0.80% (VSS), worst beside the east SRAMs at
 x = 1,391.9 um, carry only the top's own cells and SRAMs (43.2 mW). Run 33's grid stacks from the followpins to M7
 take two cuts instead of seven (the run record *Decoder region, spine spacing and grid stacks*). Run 19, on the

@@ -13,7 +13,7 @@ router's violation count at its last pass read. Run 28's and run 33's figures ar
 extracted wires in func_a (hold at FF), with the router's count after the ECO stage, run 32 was stopped in its
 second global-route session, run 34's are its global route's with the router's count after its route stage, run 35's are its final stage's on
 extracted wires in func_a (hold at FF) with the router's count after its ECO stage, and run 30's DRC count is the router's after its
-route stage. Run 19's DRC count is the router's, which sign-off's routing check repeats. Run 37 stopped at the tree stage, and run 38's figures are its global-route stage's, as run 18's are, and those of runs 39 to 43 are their sign-off runs'. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
+route stage. Run 19's DRC count is the router's, which sign-off's routing check repeats. Run 37 stopped at the tree stage, and run 38's figures are its global-route stage's, as run 18's are, and those of runs 39 to 43 and 45 are their sign-off runs'. Run 44 had only the electrical check, so its row gives the router's count and the route stage's design area. Top figures rest on the lane's views and the SRAM's typical-only Liberty and are
 estimates.
 
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
@@ -63,6 +63,9 @@ run level what                           stage reached    WNS       TNS         
 41  top   channels at most 10 um         routed, ECO, GDS +47.7 ps  0           -10.2 ps  0        0       4,556.4 um2 cells
 42  top   constraints after wires, hold  routed, ECO, GDS +47.7 ps  0           +19.0 ps  0        0       4,564.4 um2 cells
 43  top   cluster buffers, balance fixes routed, ECO, GDS +47.7 ps  0           +18.0 ps  0        0       4,437.3 um2 cells
+44  lane  present RTL, empty build       routed, GDS      not read  not read    not read  0        0       6,790 um2 design
+45  lane  scan enable split, ECO stage   routed, ECO, GDS +28.9 ps  0           +7.6 ps   0        0       6,749.6 um2 cells
+45  top   on run 45's lane, make signoff routed, ECO, GDS +47.6 ps  0           +19.1 ps  0        0       4,431.3 um2 cells
 === ===== ============================== ================ ========= =========== ========= ======== ======= ===================
 
 Release 1.0 is commit 61f260b: run 35's lane and run 36's top, whose ``signoff run --release`` passed at both levels
@@ -123,6 +126,8 @@ Records:
   the ECO stage.
 * ``lane_three_taps.rst``: the three-tap configuration, which ran away from its reset settings on mild channels,
   withdrawn from the RTL, and the layouts of runs 41 and 43 judged again with the two-tap RTL.
+* ``lane_scan_enable_slew.rst`` (runs 44 and 45): the first layout of the present RTL over the slew limit at FF on
+  one scan enable leaf, the lane's ECO stage that splits such leaves on the extracted wires, and the top built on it.
 * ``lane_shift_gated_hops.rst``: shift timing through the lane's clock gates, with ``scan_en`` held at the scan
   flip-flops' SE pins, the hops of the gated registers at the tree stage of the CI lane, and the CI check without
   its waiver.

@@ -10,44 +10,42 @@ block runs in mode A (64 GT/s PAM4, rx clock 1.0 GHz), mode B (16 GT/s NRZ, 500 
 
 ![Routed lane, signal metal M2 to M6](runs/lane_layout.png)
 
-The routed lane of run 41 (139.27 x 87.21 um), M2 to M6, drawn by `make lane-layout-picture` from its GDS. The
+The routed lane of run 45 (139.27 x 87.21 um), M2 to M6, drawn by `make lane-layout-picture` from its GDS. The
 horizontal bars are the M6 power straps between the bands left to the top's routes.
 
 ## Targets and results
 
-Figures come from runs 41 and 43 (runs/lane_repairs_channels.rst, runs/top_core_clock_tree.rst). Run 41 built the
-lane from an empty build folder with `make lane` and `make signoff` at commit 75c816e. Run 43 rebuilt the top from its
-clock tree stage at commit e0c98fb and from its ECO stage at commit c5ad13b (`make` with NUM_CORES = 8 and
-ROUTE_CORES = 12, over run 42's placement, whose sources are unchanged), and `make signoff` at commit c5ad13b judged
-both levels and ran every own check on that build. Commits c7bbb55 and 4bcba60 withdrew the lane's three-tap
-configuration, which no gate of the built lane uses, and `make signoff KEEP_SYNTH=1` at commit 4bcba60 judged the same
-databases against its RTL and ran every own check again (runs/lane_three_taps.rst). The top's figures rest on the lane's Liberty views and
+Figures come from run 45 (runs/lane_scan_enable_slew.rst). Run 44 built the lane from an empty build folder with
+`make lane` at commit 8a2d8f6. The lane's ECO stage of commit b406ebb then split three scan enable leaves on that
+layout's extracted wires, and `make signoff` at commit b406ebb (NUM_CORES = 8, ROUTE_CORES = 12) built the top from
+synthesis on that lane, judged both levels and ran every own check on that build. The lane's stages up to its route
+have the same sources at both commits. The top's figures rest on the lane's Liberty views and
 the SRAM's typical-only Liberty, and are estimates where they depend on either.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 32 symbols/cycle, 64 Gb/s (A), 16 Gb/s (B) | 32, 64.0, 16.0 at both levels | lane and top workload runs |
 | latency, sample to decision | at most 10 rx cycles | 8 | lane and top workload runs |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (run 41, after the bench repair, again in runs 42 and 43, and at commit 4bcba60 with the two-tap RTL) | runs/signoff.csv, lane_three_taps.rst |
-| lane setup and hold slack | at least 0 | setup +45.6 ps (func_a, SS), hold +9.8 ps (shift, FF), worst over every mode and corner, the hops of the registers behind the clock gates included | runs/signoff.csv |
-| shift scan hops of the lane's gated registers | at least 0 | into and out of the 112 registers behind the clock gates: setup +9,448.8 ps (SS), hold +10.6 ps (FF), on the routed lane without derates (run 41) | lane_repairs_channels.rst |
-| rx insertion, lane pin through the switch | at most 350 ps | 262.7 ps (func_a), 263.1 ps (func_b), 284.7 ps (shift), SS with derates (run 41) | check-clock-tree |
-| rx skew, each mode | at most 80 ps | 15.3 ps in each mode (run 41) | check-clock-tree |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 43, and again at commit 4bcba60) | top_core_clock_tree.rst, runs/signoff.csv |
-| top setup and hold slack | at least 0 | setup +47.7 ps, hold +18.0 ps, worst over every mode and corner (run 43) | runs/signoff.csv |
-| flat timing, top with eight lanes | at least 0 | every mode passes at SS and FF: setup at least +30.3 ps (func_a, SS), hold at least +9.7 ps (shift, FF) (run 43) | top_core_clock_tree.rst |
-| core_clk insertion and skew, flat | 600 ps, 100 ps | at SS with derates: 590.2 ps and 69.7 ps (func_a and func_b), 592.4 ps and 79.8 ps (shift) (run 43); the latest sinks are lane registers in every mode | top_core_clock_tree.rst |
-| lane size | about 28,000 cells | 49,340 cells at synthesis (two FFE taps, the RTL of run 41), 52,733 routed (run 41) | lane_ffe_taps.rst, runs/signoff.csv |
-| top size | about 16,000 cells | 23,126 at synthesis, 36,447 routed (4,437.3 um2) (run 43) | runs/signoff.csv |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (run 45) | runs/signoff.csv, lane_scan_enable_slew.rst |
+| lane setup and hold slack | at least 0 | setup +28.9 ps (func_a, SS), hold +7.6 ps (shift, FF), worst over every mode and corner, the hops of the registers behind the clock gates included | runs/signoff.csv |
+| shift scan hops of the lane's gated registers | at least 0 | into and out of the 112 registers behind the clock gates: setup +9,422.8 ps (SS), hold +7.5 ps (FF), on the routed lane without derates (run 45) | lane_scan_enable_slew.rst |
+| rx insertion, lane pin through the switch | at most 350 ps | 279.6 ps (func_a), 276.7 ps (func_b), 295.5 ps (shift), SS with derates (run 45) | check-clock-tree |
+| rx skew, each mode | at most 80 ps | 16.1 ps in each mode (run 45) | check-clock-tree |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 45) | lane_scan_enable_slew.rst, runs/signoff.csv |
+| top setup and hold slack | at least 0 | setup +47.6 ps, hold +19.1 ps, worst over every mode and corner (run 45) | runs/signoff.csv |
+| flat timing, top with eight lanes | at least 0 | every mode passes at SS and FF: setup at least +27.1 ps (func_a, SS), hold at least +4.2 ps (FF, every mode) (run 45) | lane_scan_enable_slew.rst |
+| core_clk insertion and skew, flat | 600 ps, 100 ps | at SS with derates: 580.9 ps and 63.2 ps (func_a and func_b), 597.9 ps and 88.8 ps (shift) (run 45); the latest sinks are lane registers in every mode | lane_scan_enable_slew.rst, top_core_clock_tree.rst |
+| lane size | about 28,000 cells | 49,194 cells at synthesis (two FFE taps), 52,591 routed (run 45) | lane_ffe_taps.rst, runs/signoff.csv |
+| top size | about 16,000 cells | 23,126 at synthesis, 36,331 routed (4,431.3 um2) (run 45) | runs/signoff.csv |
 | lane outline | 1.6:1, long edge south, 54% start | 139.27 x 87.21 um (12,145 um2), 53.9% start | lane_outline_fixed.rst |
 | top die, channels | channels at most 10 um | 1,385.59 x 104.49 um (144,780 um2); 9.936 um between SRAMs, 9.800 and 9.774 um from each SRAM group to its end lane, 8.046 um between lanes | doc/physical.rst, check_floorplan_bad_input.rst |
 | SLVT share | at most 28% of cells | 0% at both levels (LVT only) | check-slvt |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.235% (VDD) and 0.217% (VSS) (run 24, whose grid run 41 keeps); top 1.56% (VDD) and 1.51% (VSS) with the lanes' power counted, 195.3 mW in all (run 43) | runs/signoff.csv |
-| rate switch, narrowest pulse | at least 450 ps | at the switch's output in each lane inside the top, with each lane's delays from the flat design, 488 ps (SS) and 493 ps (FF) (run 43), and the lane bench passes in u_lane0 and u_lane7; 487 ps (SS) and 494 ps (FF) in the lane bench on run 27's routed netlist | checks_rate_switch.rst, checks_rate_switch_top.rst |
-| rate switch, decisions match again | within 2,000 cycles | from word 0 of the new mode, by edge F+15, in u_lane0 and u_lane7 inside the top at SS and FF (run 43) | checks_rate_switch_top.rst |
-| coverage, lines and branches | at least 90% | lane 97.4% and 97.1%; top's own modules 100% (commit 4bcba60) | signoff coverage |
-| scan chains | lane six, top four, at most 1,000 each | lane 796 to 805 (run 41), each through one lockup latch from its rx to its core_clk flip-flops; the die's 52 chains shift through in 1,093 cycles (run 43) | check-scan-shift |
-| DRC, LVS | no error beyond a stock block's | lane (run 41) and top (run 43): sign-off's DRC and LVS pass, the router's count 0 | runs/signoff.csv |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.210% (VDD) and 0.282% (VSS) (run 45); top 1.57% (VDD) and 1.52% (VSS) with the lanes' power counted, 196.0 mW in all (run 45) | runs/signoff.csv |
+| rate switch, narrowest pulse | at least 450 ps | at the switch's output in each lane inside the top, with each lane's delays from the flat design, 490 ps (SS) and 495 ps (FF) (run 45), and the lane bench passes in u_lane0 and u_lane7; 488 ps (SS) and 494 ps (FF) in the lane bench on run 45's routed netlist | checks_rate_switch.rst, checks_rate_switch_top.rst |
+| rate switch, decisions match again | within 2,000 cycles | from word 0 of the new mode, by edge F+15, in u_lane0 and u_lane7 inside the top at SS and FF (run 45) | checks_rate_switch_top.rst |
+| coverage, lines and branches | at least 90% | lane 97.4% and 97.1%; top's own modules 100% (commit b406ebb) | signoff coverage |
+| scan chains | lane six, top four, at most 1,000 each | lane 796 to 804 (run 45), each through one lockup latch from its rx to its core_clk flip-flops; the die's 52 chains shift through in 1,093 cycles (run 45) | check-scan-shift |
+| DRC, LVS | no error beyond a stock block's | lane and top (run 45): sign-off's DRC and LVS pass, the router's count 0 | runs/signoff.csv |
 
 ## Status
 
@@ -70,35 +68,34 @@ Closed:
   lanes' clock gates pass `scan_clk` and the scan hops of the registers behind them are timed and repaired;
 * the top floorplan: every gap between macros in the row is at most 10 um, and the floorplan check measures all
   fifteen;
-* the lane: run 41 passes its sign-off run (SIGNOFF PASS, recorded, again in run 43 and at commit 4bcba60) and its
-  own checks (scan shift through six chains, rx tree in every mode, SLVT, the rate switch inside the top);
-* the top's layout: run 43 is routed, repaired by its ECO stage and a last hold round in shift, routed again with no
+* the lane: run 45, the first layout of the present RTL, passes its sign-off run (SIGNOFF PASS, recorded) and its
+  own checks (scan shift through six chains, rx tree in every mode, SLVT, the rate switch inside the top), after an
+  ECO stage on its extracted wires split the three scan enable leaves that came within 10% of the slew limit
+  (runs/lane_scan_enable_slew.rst);
+* the top's layout: run 45 is routed, repaired by its ECO stage and a last hold round in shift, routed again with no
   router fault and streamed, and its sign-off run passes (SIGNOFF PASS, 29 checks, recorded); flat timing of the top
   with all eight lanes passes every mode at SS and FF, as do the core_clk tree in func_a, func_b and shift, the scan
   shift of the die's 52 chains, the rate switch in every lane, the four-state reset run and the SLVT share;
-* the hand-off views (`make views`) of run 41's lane and run 43's top.
+* the hand-off views (`make views`) of run 45's lane and top.
 
-Nothing is open: `signoff/pending` is empty. `make signoff KEEP_SYNTH=1` at commit 4bcba60, on the databases of runs
-41 and 43, gave `SIGNOFF PASS rxeq_lane: 27 passed` and `SIGNOFF PASS rxeq_top: 29 passed; not applicable: frozen,
-antenna, rebuilt, faults, record`, every own check passed, and sign-off's rtl check proved the lane's 102 outputs of
-that commit's RTL equal to the kept netlists. It ended with `signoff: 16 passed, 1 failed`, because `check-faults`
-stopped at the acquisition check's fault patch, which no longer applied to the reordered FFE column. With the patch
-regenerated (commit ceb078a), `make check-faults` passed alone on the same build, each of its ten fault runs failing
-as expected. The design is signed off on that run and that run of the faults. The core_clk tree's closest margin is
-the insertion in shift, 7.6 ps under its limit, and its latest sinks in every mode are lane registers, which take
-their clock 15 to 23 ps later in the flat design than the lane's view gives the tree's balance
-(runs/top_core_clock_tree.rst). The routed lane still holds six scan flip-flops and a few gates that fed only the
-withdrawn post-cursor tap and drive nothing else. A new synthesis of the present RTL leaves them out and gives a
-different netlist (49,194 cells), which has not been laid out, so `make` at this commit rebuilds both levels from
-synthesis into a layout that has not been run (runs/lane_three_taps.rst).
+Nothing is open: `signoff/pending` is empty. `make signoff` at commit b406ebb built the top on run 45's lane and
+gave `SIGNOFF PASS rxeq_lane: 27 passed` and `SIGNOFF PASS rxeq_top: 29 passed; not applicable: frozen, antenna,
+rebuilt, faults, record`, and every own check passed (`signoff: 17 passed, 0 failed`). The design is signed off on
+that run. Its closest margins are the core_clk insertion in shift, 597.9 ps against 600 ps, and flat hold at FF,
++4.2 ps in every mode. The core_clk tree's latest sinks in every mode are lane registers, which the tree balances
+through the lane's view (runs/top_core_clock_tree.rst). The lane's ECO stage splits only leaves of the scan enable
+and test mode trees. Functional nets are repaired on estimates alone, and on run 45's extracted wires the worst
+functional pin reads 281.9 ps against the 320 ps limit (runs/lane_scan_enable_slew.rst). Commit cbbb90c
+simplified the ECO stage's record of which cells may move, and on run 45's routed lane it gives the same placement
+and the same nets to route as commit b406ebb; the stage was not run to its route with that commit.
 
-![Routed top of run 43, signal metal](runs/top_layout.png)
+![Routed top of run 45, signal metal](runs/top_layout.png)
 
-The routed top of run 43 (1,385.59 x 104.49 um), M5 to M7, drawn by `make top-layout-picture` from its GDS.
+The routed top of run 45 (1,385.59 x 104.49 um), M5 to M7, drawn by `make top-layout-picture` from its GDS.
 
 ## Release 1.0
 
-Release 1.0 is commit 61f260b, with the layouts of run 35 (lane) and run 36 (top) and the figures above. From a
+Release 1.0 is commit 61f260b, with the layouts of run 35 (lane) and run 36 (top) and the figures of their run records. From a
 checkout of that commit, over the same build, `signoff run --release` passed at both levels:
 
     SIGNOFF PASS rxeq_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
@@ -122,7 +119,7 @@ checks, the top's synthesis with the lane as a black box, `signoff run --early` 
 
 | target | what it does |
 |---|---|
-| `make lane` | the lane from synthesis to a routed database, GDS and its views for the top |
+| `make lane` | the lane from synthesis to a routed database, an ECO stage that splits scan enable leaves near the slew limit on the extracted wires, GDS and its views for the top |
 | `make top` | the top from synthesis (lanes and SRAMs as macros) to a routed database, the ECO stage on it, a last hold round in shift and GDS, with the top's four scan chains |
 | `make lane-layout-picture`, `make top-layout-picture` | a picture of each level's routed signal metal, drawn from its GDS |
 | `make lane-ci` | the lane through global placement and scan stitching, with the constraint and floorplan checks of CI |
@@ -134,8 +131,7 @@ checks, the top's synthesis with the lane as a black box, `signoff run --early` 
 `make signoff` takes several hours and is not part of CI. It passes `--record` to `signoff`, so runs/signoff.csv
 must be committed after it, and `SIGNOFF_RECORD=0` leaves that file alone. Flow stages are redone when the content of
 a source changes, not its date. `make signoff KEEP_SYNTH=1` builds nothing and judges the databases in build/ against
-the checkout's RTL, which is how commit 4bcba60 was signed off on a build of commit c5ad13b. The commits after it
-change only documents, CI and the acquisition check's fault patch.
+the checkout's RTL, for an RTL change that leaves the built logic as it is.
 
 ## Tools
 
