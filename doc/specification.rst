@@ -223,8 +223,12 @@ response stream. When the previous report has not yet been taken by the configur
 next point's codes wait until it is taken, and the schedule above moves by the same number of cycles. A start command that
 reaches the rx domain as a scan ends can meet that scan's last report still waiting. The new scan's first codes then
 wait until the report register has taken that report and is free again, so that it is never lost, and the schedule
-above counts from the edge at which they appear. A settle time below 9 cycles counts bits of the previous point. After the last point the scan is done. The codes hold their last value between scans, and are 0 after reset. The margining clock
-is gated when no scan runs.
+above counts from the edge at which they appear. A start that reaches the rx domain at the edge at which the last dwell
+ends, or at the next edge, comes before that dwell's report, which reaches the report register at the second edge after
+the dwell's end. If the register is free by then, the new scan's first codes do not wait for that report, and it counts
+as the first point's previous report. A settle time below 9 cycles counts bits of the previous point. After the last
+point the scan is done. The codes hold their last value between scans, and are 0 after reset. The margining clock is
+gated when no scan runs.
 
 A scan ends early, without a report for the unfinished dwell, when an abort command arrives, when a word is not valid during
 the dwell, or when a rate switch starts. The status then shows the scan as aborted, so that software can tell a partial map.

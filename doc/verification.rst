@@ -199,11 +199,12 @@ Lane draw 95, ``count_count`` stuck at 1 in the margining clock enable, so the g
 Lane draw 104, ``dwell_offset`` loaded in every cycle but the one that ends a dwell.
    The register is read two edges after the end of a dwell, when the report goes straight to the report register, or
    later, when it waits in the error counter. The next point's codes change no earlier than the edge after the end
-   of a dwell, so the value loaded then is still the old offset. A report waits only at the end of a scan, because
-   within a scan the codes move on only while the report register is free, and a new scan's first codes wait until
-   the waiting report has moved. So the codes never change under a waiting report. The margin run caught this
-   mutant before the margining unit held a new scan for its predecessor's last report, since the next scan's codes
-   then replaced the waiting report's offset.
+   of a dwell, so the value loaded then is still the old offset. A report waits only at the end of a scan, or at the
+   end of the first dwell of a scan whose start reached the rx domain at the edge at which the scan before ended or at
+   the next edge. Within a scan the codes move on only at an edge at which the report register is free, which is the
+   edge at which a waiting report moves, and a later start's first codes wait until the waiting report has moved. So
+   the codes never change under a waiting report. The margin run caught this mutant before the margining unit held a
+   new scan for its predecessor's last report, since the next scan's codes then replaced the waiting report's offset.
 
 Top draw 108, the reset value of ``access_state`` in lane 0's register block is ``ACCESS_EXECUTE``.
    During the rx logic reset ``access_write`` is 0, so no write executes, and the response registers load values that
